@@ -59,7 +59,7 @@
   },
   {
    "port": "scan_clk",
-   "period_ns": null,
+   "period_ns": 10.0,
    "target_ns": 10.0
   }
  ],
@@ -101,9 +101,9 @@
    "+test=workload",
    "+test=occupancy",
    "+test=corereset",
-   "+test=lanereset +lane=0",
-   "+test=lanereset +lane=1",
-   "+test=lanereset +lane=2",
+   "+test=lanereset",
+   "+test=lanepair",
+   "+test=testmode",
    "+test=config",
    "+test=capture",
    "+test=pdl",

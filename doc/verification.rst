@@ -9,9 +9,10 @@ kkrx_slice verification
 The top-level testbench (kkrx_slice_tb) drives one instance of kkrx_slice, named dut, through its
 ports only. It was written from the interface specification (kkrx_slice ports, packets and
 registers), the datapath, loop and lane specifications and the vectors of the reference model,
-without reading the RTL. Each run brings the receiver from reset to LOCK on a channel from the
-vectors, disturbs it in one way, and checks every word on the output bus against the transmitted
-symbols.
+without reading the RTL. The RTL was read later only to find out what the surviving mutants of
+section 4.2 change, and every check still rests on the specifications. Each run brings the receiver
+from reset to LOCK on a channel from the vectors, disturbs it in one way, and checks every word on
+the output bus against the transmitted symbols.
 
 1. Testbench
 ============
@@ -27,18 +28,24 @@ The testbench consists of the units below, one module or package per file in tb/
    Unit                File              Function
    ==================  ================  ==================================================================
    kkrx_slice_tb       kkrx_slice_tb.sv  clocks, resets, host packet driver, output monitor, runs
-   kkrx_tb_lane (x3)   kkrx_tb_lane.sv   one lane clock with wandering phase, lane words and marker
+   kkrx_tb_lane (x3)   kkrx_tb_lane.sv   one lane clock with wandering phase, lane words and marker,
+                                         or lane words on scan_clk in test mode
    kkrx_tb_pkg         kkrx_tb_pkg.sv    register map, 16QAM slicer, Y quarter turn, error bound
    ==================  ================  ==================================================================
 
-core_clk runs at the period given by the plusarg period_ns (0.8 ns). scan_clk is held low, and
-test_mode, scan_en and scan_in are held at 0, because scan shift is left to a simulation of its own,
-which is not written yet.
-Configuration words and cfg_valid change a quarter period after a core_clk rising edge, and all
-outputs are sampled at three quarters of the period. A transfer therefore happens in every cycle in
-which cfg_valid and cfg_ready are both 1 at the sample point. Lane words change 200 ps after their
-own lane clock edge, inside the window of 40 ps to 360 ps. core_rst_n is released half a cycle after
-a core_clk edge, which makes the two-edge release of the reset synchronizer exact.
+core_clk runs at the period given by the plusarg period_ns (0.8 ns). In every run but test=testmode,
+scan_clk is held low and test_mode, scan_en and scan_in are held at 0. The test-mode run sets
+test_mode to 1 before the first clock edge, keeps scan_en and scan_in at 0 and runs scan_clk at its
+specified period of 10 ns, while core_clk and the three lane clocks stay low. The whole slice then
+runs on scan_clk through the core and lane clock muxes, and the reset synchronizers follow their
+pins. Scan shift itself (scan_en at 1) is not simulated by this testbench.
+
+Configuration words and cfg_valid change a quarter period after a rising edge of the clock in use
+(core_clk, or scan_clk in test mode), and all outputs are sampled at three quarters of the period.
+A transfer therefore happens in every cycle in which cfg_valid and cfg_ready are both 1 at the
+sample point. Lane words change 200 ps after their own lane clock edge, inside the window of 40 ps
+to 360 ps, and in test mode 2 ns after each scan_clk rising edge. core_rst_n is released half a
+cycle after a clock edge, which makes the two-edge release of the reset synchronizer exact.
 
 1.2 Reference
 -------------
@@ -150,9 +157,10 @@ The channels used by the runs are listed below.
    nocarrier   carrier angle 1.05 rad, beyond the carrier condition
    synthetic   lane 0 at 160 codes in every sample, lanes 1 and 2 random, generated
    carrier     lane 0 at 160 codes in every sample, lanes 1 and 2 at zero, generated
+   constant    every sample of a lane at one value that the run sets, generated
    ==========  ======================================================================
 
-The two generated channels are computed by the lane driver from the stream index. With a constant
+The generated channels are computed by the lane driver from the stream index. With a constant
 intensity on lane 0 the Hilbert phase is exactly zero, so cos and sin are the sine table entries 255
 and 0 (256 and 1). Every soft value then follows from the lane 1 and 2 samples through the formats of
 the datapath specification (section 2.3) and the MIMO formulas of the loop specification (sections 3.1
@@ -169,7 +177,9 @@ W is one word (0.8 ns) in most runs and three words (2.4 ns) in the occupancy ru
 so that every lane starts at the middle of its wander. T is 2,500 to 3,800 cycles, which keeps every
 period within 0.8% of 800 ps. Over a run the lane edges pass both sides of every core_clk edge many
 times. Lane skew is a whole number of words by which a lane's stream lags, and the runs spread it
-between 0 and 8 words.
+between 0 and 8 words. In the lane-pair run lanes 0 and 1 start with the same phase and have no
+wander, so both front ends see the same edges. In test mode the lane drivers keep their clocks low
+and change their words on scan_clk.
 
 A lane's phase can also slip by a set number of words over a set number of cycles, a lane marker can
 be left out or put outside its column, and noise can replace the words of all three lanes over a
@@ -207,13 +217,27 @@ named by its plusargs, and the signoff command adds +period_ns=0.8.
                            before the buffers read, no reply for the cut packet,
                            ACQUIRE_TIMEOUT, SAVE_INTERVAL, LOCK_CONFIG, EVENTS, CAPTURE
                            and both slots back at reset, relock with correct symbols
-   test=lanereset +lane=N  lane N reset alone during LOCK (three runs, N = 0, 1, 2), the   R4, R5
-                           port still answering, STATUS in ALIGN with lane N not running,
-                           WATERMARK_CLEAR giving minimum 31 and maximum 0 on lane N and
-                           watermarks around the fill on the others, sym_valid falling,
-                           relock with correct symbols, RESTART bit N alone with no EMPTY
-                           or FULL, EVENTS bits cleared one at a time by writing 1,
-                           registers unchanged
+   test=lanereset          lane 0, 1 and 2 in turn reset alone during LOCK. For each lane  R4, R5
+                           N the port still answers, STATUS shows ALIGN with lane N not
+                           running, WATERMARK_CLEAR gives minimum 31 and maximum 0 on
+                           lane N and watermarks around the fill on the others, sym_valid
+                           falls, the receiver relocks with correct symbols, RESTART bit
+                           N is set alone with no EMPTY or FULL, EVENTS bits clear one at
+                           a time by writing 1, and the registers are unchanged
+   test=lanepair           lanes 0 and 1 on one clock without wander, reset and released   R4
+                           together ten times with the release one cycle later against
+                           the STATUS polls each time. RUNNING of lanes 0 and 1 equal in
+                           every poll for 120 cycles after each release, RESTART of lanes
+                           0 and 1 alone, relock, then OCCUPANCY0 and OCCUPANCY1 equal,
+                           with minimum, maximum and current the same
+   test=testmode           test_mode 1 and scan_en 0, scan_clk at 10 ns the only clock,    R3
+                           lane words on scan_clk with skews of 0, 8 and 3 words. Lock
+                           with correct symbols, DESKEW exactly 8, 0 and 5, every
+                           OCCUPANCY register the same with minimum, maximum and current
+                           equal, ID, CONTROL, LOCK_CONFIG, CARRIER_LEVEL and STATUS, a
+                           capture checked as in the capture run, then a lane 1 reset
+                           (ALIGN, lanes 0 and 2 running, RESTART of lane 1 alone) and a
+                           relock
    test=config             first estimate timed at 9,302 cycles and up to 32 more,         R9
                            CARRIER_OK 0 until it ends, the seed read with the taps frozen
                            (complex form, Y rows the X rows turned, gain 2.5 within 2%),
@@ -234,10 +258,12 @@ named by its plusargs, and the signoff command adds +period_ns=0.8.
                            detector, X taps doubled give X real +31 in slot 0 and -31 in
                            slot 1, and X taps negated give -32 and +31, in symbol and
                            reply words. On the synthetic channel a fixed tap set gives
-                           soft values that are compared exactly. TAP_LOAD outside
-                           ACQUIRE and LOCK, then an estimate on the carrier channel
-                           gives a seed of a, a and -a on taps 0, 7 and 11 and zero
-                           elsewhere
+                           soft values that are compared exactly under each of the four
+                           YTURN values. On the constant channel the rate of taps 1 and 2
+                           is checked with history values three codes inside saturation,
+                           as given below the table. TAP_LOAD outside ACQUIRE and LOCK,
+                           then an estimate on the carrier channel gives a seed of a, a
+                           and -a on taps 0, 7 and 11 and zero elsewhere
    test=pdl                lock under PDL, then a rotation beyond the carrier condition    R12
                            giving ESTIMATE with CARRIER_OK 0 and no lock for 2,000
                            cycles, and a relock when the rotation returns
@@ -267,6 +293,25 @@ allows for up to 8 words. The slips are made one lane at a time, because a resta
 refills all three buffers. A buffer refilled at one end of its wander can then meet 6 words of it,
 beyond the allowance of 4 words, so only the events of the slipped lane are judged there.
 
+In the lane-pair run the two lanes on one clock have identical front ends, so they must start
+reading in the same core cycle after a common release. A STATUS read samples one cycle in about
+seven, so the release moves by one cycle against the polls from one trial to the next, and over the
+ten trials every cycle after the release is sampled. The same holds in test mode for all three
+lanes, and there the delays must equal the pin skew exactly, without the word of slack that the
+other runs allow.
+
+In the capture run the taps are loaded as zero and adapt at STEP_ACQUIRE 10 in ACQUIRE, with
+ACQUIRE_TIMEOUT at 0, on the constant channel with lane 0 at 64 codes. Either lane 1 or lane 2 is
+at -125 or +125 codes and the other at 0, so w0 is 8 w units and the other w value -15.625 or
++15.625. The phase is zero, so its history value is -125 or +125 in 3 fraction bits, three codes
+inside saturation, and sin is below the resolution of the history values. X real stays saturated at
+-32, where the folded-modulus error is -8. With the running mean of the history values (loop
+specification, section 5.2) settled, the stored value is -16 or +16 in each slot, so the gradient of
+Re b (lane 1) or Im b (lane 2) is +256 or -256, and the tap moves by exactly a quarter code per
+cycle, down for -125 and up for +125. Each of the four cases waits 2,000 cycles with the taps
+frozen for the mean to settle and then adapts for about 800 cycles between two reads of the tap.
+The tap must have moved by a quarter of the cycles between the two reads, within one code.
+
 In the rollback run the taps are frozen (CONTROL.ADAPT 0), so that the restored set can be read back
 exactly. SAVE_INTERVAL is held at its reset value while a set is loaded and the lanes are corrupted,
 and a write of SAVE_INTERVAL 1 a few cycles before the expected loss of lock starts a save. The first
@@ -286,80 +331,112 @@ bench_symbols_per_cycle. Its limit is 2.0.
 4.1 Runs
 --------
 
-The runs were made on the RTL of commit 4a2db8b with the testbench as it stands, built with Verilator
-and the ASAP7 cell models of the installed platform. All twelve runs passed, with 3.9 s of processor
-time together against the aim of 40 s. No run had a Y symbol error. The results of the runs are listed
-below.
+The runs were made by the signoff command (``--only lock,design,bench,coverage,mutants``) on the RTL
+of commit e5853f3, which is unchanged since 9d35cba, with the testbench as it stands. The bench was
+built with Verilator and the ASAP7 cell models of the installed platform. All twelve runs passed,
+with 6.8 s of processor time together against the aim of 40 s. The machine was shared with other
+work at the time, and the workload run, which is unchanged, took 0.31 s against 0.16 s in the
+previous revision. No run had a Y symbol error. The results of the runs are listed below.
 
 .. table:: Runs on the RTL
 
    =======================  =======  ======  ========  ==================================================
    Run                      CPU (s)  Result  X rate    Notes
    =======================  =======  ======  ========  ==================================================
-   test=workload            0.16     pass    1.0e-2    symbols_per_cycle 2.000
-   test=occupancy           0.58     pass    1.0e-2    watermarks 4 to 10, 2 to 8, 3 to 9 words
-   test=corereset           0.33     pass    0.9e-2
-   test=lanereset,lane=0    0.33     pass    1.6e-2
-   test=lanereset,lane=1    0.25     pass    1.6e-2
-   test=lanereset,lane=2    0.28     pass    1.6e-2
-   test=config              0.11     pass    0.6e-2    first estimate 9,317 to 9,331 cycles, seed gain
+   test=workload            0.31     pass    1.0e-2    symbols_per_cycle 2.000
+   test=occupancy           0.99     pass    1.0e-2    watermarks 4 to 10, 2 to 8, 3 to 9 words
+   test=corereset           0.28     pass    0.9e-2
+   test=lanereset           0.68     pass    1.5e-2    lanes 0, 1 and 2 reset in turn
+   test=lanepair            0.39     pass    1.0e-2    lanes 0 and 1 alike in every poll of 10 trials,
+                                                       both holding 6 words
+   test=testmode            0.42     pass    1.3e-2    DESKEW 8, 0 and 5 words, every lane holding 6
+                                                       words, ALIGN left 162 to 169 cycles after the
+                                                       lane 1 release
+   test=config              0.26     pass    0.6e-2    first estimate 9,317 to 9,331 cycles, seed gain
                                                        10,224
-   test=capture             0.36     pass    1.3e-2    339 locked words on the synthetic channel equal
-                                                       to the bit
-   test=pdl                 0.34     pass    2.0e-2
-   test=yturn               0.50     pass    0.9e-2    Y found with no quarter turn
-   test=outage              0.40     pass    1.8e-2    TIMEOUT 2,051 to 2,058 cycles after the loss
-   test=rollback            0.31     pass    1.2e-2    3 of 5 rollbacks met a save, 38 of 400 reads BUSY
+   test=capture             0.95     pass    1.3e-2    876 locked words on the synthetic channel equal
+                                                       to the bit over four YTURN values, taps 1 and 2
+                                                       moved by -202, +202, -202 and +201 codes in 807
+                                                       cycles
+   test=pdl                 0.51     pass    2.0e-2
+   test=yturn               0.85     pass    0.9e-2    Y found with no quarter turn
+   test=outage              0.65     pass    1.8e-2    TIMEOUT 2,052 to 2,059 cycles after the loss
+   test=rollback            0.51     pass    1.2e-2    3 of 5 rollbacks met a save, 38 of 400 reads BUSY
    =======================  =======  ======  ========  ==================================================
 
 The watermarks are the read side's view of the fill, which starts at 6 words, so three words of
 wander give 3 to 9 words around it. The deskew delays were 8, 6 and 0 words for lane skews of 0, 3
-and 8 words, and 0, 6 and 2 words for skews of 8, 1 and 5.
+and 8 words, and 0, 6 and 2 words for skews of 8, 1 and 5. In the capture run the expected move of
+the tap was 201.75 codes in each of the four cases.
 
 4.2 Sign-off checks
 -------------------
 
-The signoff command was run with ``--only bench,coverage,mutants`` on a copy of the repository at
-commit 4a2db8b with this testbench, once with all twelve runs and once without the pdl run. Both gave
-the same coverage and the same mutants. The results with all twelve runs are listed below.
+The function checks of the signoff command gave the results below, from the same run as the table
+above.
 
 .. table:: Sign-off function checks
 
    ==========================  ==============================  ===================
    Check                       Result                          Bar
    ==========================  ==============================  ===================
+   lock, design                pass
    bench                       19 of 19 items, pass
-   rtl_simulation_s            4.2 s                           40 s
+   rtl_simulation_s            6.8 s                           40 s
    coverage, lines             99.2 %                          90 %
-   coverage, branches          99.1 %                          90 %
-   mutants, all modules        23 of 30 caught                 26
+   coverage, branches          99.2 %                          90 %
+   mutants, all modules        27 of 30 caught                 26
    mutants, control logic      19 of 20 caught                 14
    ==========================  ==============================  ===================
 
-The draw names the same 30 places on every RTL version of the day. The previous revision of the
-testbench caught 21 of them, and 20 on a later RTL, where a tap bit of the copy in use in slot 0 and a
-bit of the 1/sqrt(I0) table of slot 1 went unseen. The synthetic channel now catches both directly, the
-Y spread catches a bias in one Y gradient term, and the history memory write enable of slot 0 is caught
-as well. The survivors are listed below.
+Both mutant bars are met. In this run the mutants check still reported a failure, only because the
+project's pending list (signoff/pending) held a row for the all-modules bar, which nothing fails
+under any more, and the signoff command asks for such a row to be removed.
+
+The draw names the same 30 places as for the previous revision of the testbench, which caught 23 of
+them. The four that are caught now, and the run that catches each, are listed below.
+
+.. table:: Mutants caught by the new checks
+
+   ====================================  ===============  ==============================================
+   Place                                 Run              Check that fails
+   ====================================  ===============  ==============================================
+   u_framer, negated value bit 0         test=capture     exact synthetic words with YTURN 2, where
+                                                          slot 0 Y imaginary is negated
+   u_mimo slot 0, history saturation     test=capture     rate of tap 2 with lane 2 at -125 codes
+                                                          (208 codes moved against 201.75)
+   u_lane2 clock mux, scan clock input   test=testmode    DESKEW exact in test mode (lane 2 at 6
+                                                          words against 5)
+   u_lane0 reset synchronizer, stage1    test=lanepair    RUNNING of lanes 0 and 1 on one clock
+                                                          differing 29 cycles after the release
+   ====================================  ===============  ==============================================
+
+The survivors are listed below. The RTL was read for each of them. The first three change no output in
+any sequence that the specifications allow, so no test at the ports can see them, and the fourth
+changed no output in any run. The equivalence proof of the signoff command did not settle them, so
+they count as survivors.
 
 .. table:: Surviving mutants
 
    ====================================  =================================================================
-   Place                                 Why the testbench does not see it
+   Place                                 Why no run sees it
    ====================================  =================================================================
-   u_stokes, collecting not cleared      the seed, its timing and every estimate outcome stay the same
-                                         in every run, including the carrier and nocarrier channels
-   u_stokes.u_normalize, CHECK decode    the same
-   u_lms, reset value of the offset      the offset is reloaded from the mean in every cycle after
-                                         reset, long before the first history write
-   u_framer, short reply values          bit 0 of a 6-bit value, which the cut to 4 bits drops
-   u_mimo slot 0, history saturation     reached only by history values below -15 w units, which valid
-                                         symbols never give, and changes nothing but the path of the
-                                         taps while they adapt on noise
-   u_lane2 clock mux, scan clock input   an input that matters only with test_mode at 1
-   u_lane0 reset synchronizer, stage1    the end of a lane reset moves by one lane clock, which the
-                                         realignment absorbs
-   u_align, settle count (control)       the alignment still completes
+   u_stokes, collecting not cleared      the block-done level to the normalizer stays high instead of
+                                         pulsing. It starts a second normalization only after an estimate
+                                         that failed the carrier condition, and the new start that the
+                                         state machine gives on that outcome aborts it
+   u_stokes.u_normalize, CHECK decode    the quotient is not cleared when the first division is loaded,
+                                         but the division runs 36 steps and shifts all 32 quotient bits
+                                         out, so the result is the same
+   u_lms, reset value of the offset      the offset holds the wrong value for one cycle after the core
+                                         reset and is reloaded from the mean in every cycle after. No
+                                         valid history value arrives until the aligner and the
+                                         reconstruction have refilled, long after
+   u_align, settle count (control)       the aligner waits one cycle instead of four after align_start
+                                         before it searches. A window opened on a marker of the old
+                                         streams in the cycles gained ends in the wait for the delay
+                                         lines while the lanes are still restarting, and the search then
+                                         starts again on the new streams
    ====================================  =================================================================
 
 The gate-level runs of the signoff command were not made.

@@ -70,20 +70,37 @@ module kkrx_slice_tb;
     // Lanes and clocks
     // ==================================================================
 
-    kkrx_tb_lane #(.LANE(0)) u_lane0 (.lane_clk(lane_clk0), .data(lane0_data), .marker(lane0_marker));
-    kkrx_tb_lane #(.LANE(1)) u_lane1 (.lane_clk(lane_clk1), .data(lane1_data), .marker(lane1_marker));
-    kkrx_tb_lane #(.LANE(2)) u_lane2 (.lane_clk(lane_clk2), .data(lane2_data), .marker(lane2_marker));
+    kkrx_tb_lane #(.LANE(0)) u_lane0 (.follow_clk(scan_clk), .lane_clk(lane_clk0), .data(lane0_data),
+                                      .marker(lane0_marker));
+    kkrx_tb_lane #(.LANE(1)) u_lane1 (.follow_clk(scan_clk), .lane_clk(lane_clk1), .data(lane1_data),
+                                      .marker(lane1_marker));
+    kkrx_tb_lane #(.LANE(2)) u_lane2 (.follow_clk(scan_clk), .lane_clk(lane_clk2), .data(lane2_data),
+                                      .marker(lane2_marker));
 
     string  test_name = "workload";
     real    period_ns = 0.8;
     bit     clocks_on = 0;
     longint cycle     = 0;
 
+    // In test mode scan_clk clocks the whole slice through the clock muxes, and core_clk and
+    // the lane clocks stay low. The testbench then counts and drives on scan_clk.
+    logic   slice_clk;
+    real    cycle_ns  = 0.8;
+
+    assign slice_clk = test_mode ? scan_clk : core_clk;
+
     initial begin
         wait (clocks_on);
-        forever begin
-            #(period_ns / 2.0);
-            core_clk = ~core_clk;
+        if (test_mode) begin
+            forever begin
+                #(SCAN_PERIOD_NS / 2.0);
+                scan_clk = ~scan_clk;
+            end
+        end else begin
+            forever begin
+                #(period_ns / 2.0);
+                core_clk = ~core_clk;
+            end
         end
     end
 
@@ -777,15 +794,15 @@ module kkrx_slice_tb;
     initial begin
         wait (clocks_on);
         forever begin
-            @(posedge core_clk);
+            @(posedge slice_clk);
             cycle++;
             if (!core_rst_n)
                 reset_edges++;
             else
                 reset_edges = 0;
-            #(period_ns * 0.25);
+            #(cycle_ns * 0.25);
             drive_host();
-            #(period_ns * 0.5);
+            #(cycle_ns * 0.5);
             sample_outputs();
         end
     end
@@ -808,7 +825,7 @@ module kkrx_slice_tb;
     endfunction
 
     task automatic wait_cycles(input int count);
-        repeat (count) @(posedge core_clk);
+        repeat (count) @(posedge slice_clk);
     endtask
 
     // Wait for a matched lock
@@ -818,7 +835,7 @@ module kkrx_slice_tb;
         start  = cycle;
         target = syncs + 1;
         while (syncs < target && cycle - start < longint'(limit)) begin
-            @(posedge core_clk);
+            @(posedge slice_clk);
             if (sync_state == SYNC_FAILED)
                 break;
         end
@@ -833,7 +850,7 @@ module kkrx_slice_tb;
         longint start;
         start = cycle;
         while (valid_before && cycle - start < longint'(limit))
-            @(posedge core_clk);
+            @(posedge slice_clk);
         if (valid_before)
             fail($sformatf("%s: sym_valid still high after %0d cycles", what, limit));
     endtask
@@ -849,7 +866,7 @@ module kkrx_slice_tb;
         id    = submit(opcode, address, data, opcode == OPCODE_WRITE ? 3 : 1, 0);
         start = cycle;
         while (!result_done.exists(id) && cycle - start < 4000)
-            @(posedge core_clk);
+            @(posedge slice_clk);
         if (!result_done.exists(id)) begin
             fail($sformatf("packet to address %h was never answered", address));
             status    = RESULT_LOST;
@@ -1170,7 +1187,7 @@ module kkrx_slice_tb;
 
     // The release comes half a cycle after an edge, so the two-edge release is exact.
     task automatic release_core_reset();
-        @(negedge core_clk);
+        @(negedge slice_clk);
         core_rst_n         = 1'b1;
         core_release_cycle = cycle;
     endtask
@@ -1244,6 +1261,9 @@ module kkrx_slice_tb;
         note($sformatf("%s: seed gain %0.0f", what, gain));
     endtask
 
+    // lane clock phases, added to the first lane edge at 1 ns
+    real lane_phase [3] = '{0.13, 0.47, 0.71};
+
     task automatic bring_up(input int channel, input string what, input bit timed = 0);
         #(0.1);
         core_rst_n  = 1'b0;
@@ -1254,7 +1274,7 @@ module kkrx_slice_tb;
         u_lane1.channel = channel;
         u_lane2.channel = channel;
         clocks_on = 1;
-        start_lanes(0.13, 0.47, 0.71);
+        start_lanes(lane_phase[0], lane_phase[1], lane_phase[2]);
         #(12.3);
         lane0_rst_n = 1'b1;
         lane1_rst_n = 1'b1;
@@ -1437,10 +1457,10 @@ module kkrx_slice_tb;
         // WRITE to CONTROL cut off after its second word
         id = submit(OPCODE_WRITE, REG_CONTROL, control_shadow ^ 32'h0000_000C, 2, 1);
         while (current_valid || send_queue.size() > 0)
-            @(posedge core_clk);
+            @(posedge slice_clk);
         if (last_transfer < cycle - 2)
             fail("the cut-off packet was not taken");
-        #(period_ns * 0.1);
+        #(cycle_ns * 0.1);
         core_rst_n = 1'b0;
         wait_cycles(12);
         if (sym_valid !== 1'b0)
@@ -1451,12 +1471,12 @@ module kkrx_slice_tb;
         occupancy_id = submit(OPCODE_READ, REG_OCCUPANCY0, 32'h0, 1, 0);
         wait_cycles(4);
         release_core_reset();
-        @(posedge core_clk);
-        #(period_ns * 0.75);
+        @(posedge slice_clk);
+        #(cycle_ns * 0.75);
         if (cfg_ready !== 1'b0)
             fail("cfg_ready high in the first cycle after the core reset");
         while (!result_done.exists(id) && cycle - core_release_cycle < 100)
-            @(posedge core_clk);
+            @(posedge slice_clk);
         if (!result_done.exists(id)) begin
             fail("READ offered at the core reset release was never answered");
         end else begin
@@ -1469,7 +1489,7 @@ module kkrx_slice_tb;
             result_done.delete(id);
         end
         while (!result_done.exists(occupancy_id) && cycle - core_release_cycle < 100)
-            @(posedge core_clk);
+            @(posedge slice_clk);
         if (!result_done.exists(occupancy_id) || result_status[occupancy_id] != STATUS_OK
                 || (result_data[occupancy_id] & 32'hFFFF_FFF8) != OCCUPANCY_CLEARED)
             fail($sformatf("OCCUPANCY0 right after core reset reads %h, expected %h",
@@ -1494,21 +1514,26 @@ module kkrx_slice_tb;
         check_locked_status("after core reset");
     endtask
 
-    // One lane reset during LOCK
-    task automatic run_lane_reset(input int lane);
+    // Each lane reset alone during LOCK, lane 0, 1 and 2 in turn
+    task automatic run_lane_resets();
+        set_skew(4, 8, 0);
+        set_wander(1.0, 3000.0);
+        bring_up(CHANNEL_NOMINAL, "lane resets");
+        write_register(REG_SAVE_INTERVAL, 32'h0021);
+        for (int lane = 0; lane < 3; lane++)
+            reset_lane_in_lock(lane);
+    endtask
+
+    task automatic reset_lane_in_lock(input int lane);
         logic [31:0] status;
         logic [31:0] events;
         logic [31:0] data;
 
-        set_skew(4, 8, 0);
-        set_wander(1.0, 3000.0);
-        bring_up(CHANNEL_NOMINAL, $sformatf("lane %0d reset", lane));
-        write_register(REG_SAVE_INTERVAL, 32'h0021);
         wait_cycles(32);
         clear_events();
 
         pause_checks();
-        #(period_ns * 0.37);
+        #(cycle_ns * 0.37);
         set_lane_reset(lane, 1'b0);
         wait_cycles(10);
         read_status(status);
@@ -1531,7 +1556,7 @@ module kkrx_slice_tb;
                 fail($sformatf("OCCUPANCY%0d reads %h while lane %0d is in reset", other, data, lane));
         end
         wait_unlocked(UNLOCK_LIMIT, $sformatf("lane %0d reset", lane));
-        #(period_ns * 0.29);
+        #(cycle_ns * 0.29);
         set_lane_reset(lane, 1'b1);
 
         resume_checks();
@@ -1547,6 +1572,157 @@ module kkrx_slice_tb;
         expect_register(REG_CONTROL, control_shadow);
         wait_cycles(LOCKED_WINDOW);
         check_locked_status($sformatf("after lane %0d reset", lane));
+    endtask
+
+    // Lanes 0 and 1 on one clock
+    localparam int PAIR_TRIALS = 10;
+
+    task automatic run_lane_pair();
+        logic [31:0] status;
+        logic [31:0] events;
+        logic [31:0] occupancy [2];
+        longint      start;
+        int          uneven;
+
+        // Lanes 0 and 1 share their phase and do not wander, so their front ends see the same
+        // edges. Reset and released together, they must start reading in the same core cycle.
+        set_skew(5, 5, 0);
+        set_wander(1.0, 3000.0);
+        u_lane0.wander_ns = 0.0;
+        u_lane1.wander_ns = 0.0;
+        lane_phase = '{0.33, 0.33, 0.71};
+        bring_up(CHANNEL_NOMINAL, "lane pair");
+        wait_cycles(64);
+        clear_events();
+
+        // The polls of STATUS are some cycles apart, so the release moves by one cycle from one
+        // trial to the next until every cycle after it has been sampled.
+        pause_checks();
+        uneven = 0;
+        for (int trial = 0; trial < PAIR_TRIALS; trial++) begin
+            #(cycle_ns * 0.37);
+            lane0_rst_n = 1'b0;
+            lane1_rst_n = 1'b0;
+            wait_cycles(8);
+            read_status(status);
+            if (status[STATUS_RUNNING +: 2] != 2'b00)
+                fail($sformatf("STATUS %h: lane 0 or 1 running in its reset", status));
+            #(cycle_ns * 0.37);
+            lane0_rst_n = 1'b1;
+            lane1_rst_n = 1'b1;
+            wait_cycles(trial);
+            start = cycle;
+            while (cycle - start < 120) begin
+                read_status(status);
+                if (status[STATUS_RUNNING] != status[STATUS_RUNNING + 1]) begin
+                    uneven++;
+                    fail($sformatf("trial %0d: STATUS %h %0d cycles after the release, lanes 0 and 1 not running alike",
+                                   trial, status, cycle - start + trial));
+                end
+            end
+        end
+        if (uneven == 0)
+            note($sformatf("lanes 0 and 1 started alike in %0d trials", PAIR_TRIALS));
+
+        resume_checks();
+        wait_sync(LOCK_LIMIT, "after the paired lane resets");
+        set_yturn();
+        read_register(REG_EVENTS, events);
+        if (events[EVENT_RESTART +: 9] != 9'b000_000_011)
+            fail($sformatf("EVENTS %h after the paired resets, expected RESTART of lanes 0 and 1 alone", events));
+
+        // same fill on both, and no wander, so the watermarks meet the current value
+        write_register(REG_WATERMARK_CLEAR, 32'h1);
+        wait_cycles(500);
+        for (int lane = 0; lane < 2; lane++)
+            read_register(REG_OCCUPANCY0 + 12'(lane), occupancy[lane]);
+        if (occupancy[0] != occupancy[1] || occupancy[0][4:0] == 0 || occupancy[0][12:8] != occupancy[0][4:0]
+                || occupancy[0][20:16] != occupancy[0][4:0])
+            fail($sformatf("OCCUPANCY0 %h and OCCUPANCY1 %h of two lanes on one clock", occupancy[0], occupancy[1]));
+        else
+            note($sformatf("lanes 0 and 1 both hold %0d words", occupancy[0][4:0]));
+        wait_cycles(LOCKED_WINDOW);
+        check_locked_status("lane pair");
+    endtask
+
+    // scan_clk as the only clock, in test mode
+    task automatic run_test_mode();
+        logic [31:0] status;
+        logic [31:0] data;
+        logic [31:0] first;
+        int          skew [3];
+        longint      start;
+        longint      seen;
+
+        // test_mode is static, so it is set before the first edge. scan_en stays 0, so the
+        // capture clock gate works as in func.
+        test_mode = 1'b1;
+        cycle_ns  = SCAN_PERIOD_NS;
+        u_lane0.follow = 1;
+        u_lane1.follow = 1;
+        u_lane2.follow = 1;
+        skew = '{0, 8, 3};
+        set_skew(skew[0], skew[1], skew[2]);
+        bring_up(CHANNEL_NOMINAL, "test mode");
+        if (lane_clk0 !== 1'b0 || lane_clk1 !== 1'b0 || lane_clk2 !== 1'b0 || core_clk !== 1'b0)
+            fail("a functional clock toggled in test mode");
+
+        // On one clock the read sides start together, so each delay equals the lane's lead exactly.
+        read_register(REG_DESKEW, data);
+        for (int lane = 0; lane < 3; lane++)
+            if (int'(data[4 * lane +: 4]) != 8 - skew[lane])
+                fail($sformatf("test mode: DESKEW %h, lane %0d delay %0d for a lead of %0d words", data, lane,
+                               data[4 * lane +: 4], 8 - skew[lane]));
+        if (data[31:12] != 0)
+            fail($sformatf("test mode: DESKEW reads %h", data));
+
+        // Without wander the fill never moves, and it is the same on all three lanes.
+        write_register(REG_WATERMARK_CLEAR, 32'h1);
+        wait_cycles(200);
+        read_register(REG_OCCUPANCY0, first);
+        for (int lane = 0; lane < 3; lane++) begin
+            read_register(REG_OCCUPANCY0 + 12'(lane), data);
+            if (data != first || data[4:0] == 0 || data[12:8] != data[4:0] || data[20:16] != data[4:0])
+                fail($sformatf("test mode: OCCUPANCY%0d reads %h, OCCUPANCY0 %h", lane, data, first));
+        end
+        note($sformatf("test mode: every lane holds %0d words", first[4:0]));
+
+        expect_register(REG_ID, ID_VALUE);
+        expect_register(REG_CONTROL, control_shadow);
+        expect_register(REG_LOCK_CONFIG, LOCK_CONFIG_RESET);
+        expect_register(REG_CARRIER_LEVEL, CARRIER_LEVEL_VALUE);
+        check_locked_status("test mode");
+        capture_and_match("test mode");
+
+        // In test mode the lane reset pin acts without the synchronizer.
+        clear_events();
+        pause_checks();
+        #(cycle_ns * 0.37);
+        lane1_rst_n = 1'b0;
+        wait_cycles(4);
+        read_status(status);
+        if (status[2:0] != STATE_ALIGN || status[STATUS_RUNNING +: 3] != 3'b101)
+            fail($sformatf("test mode: STATUS %h in lane 1 reset, expected ALIGN with lanes 0 and 2 running", status));
+        #(cycle_ns * 0.29);
+        lane1_rst_n = 1'b1;
+
+        // alignment from the release to ESTIMATE
+        start = cycle;
+        seen  = cycle;
+        read_status(status);
+        while (status[2:0] == STATE_ALIGN && cycle - start < ALIGN_LIMIT) begin
+            seen = cycle;
+            read_status(status);
+        end
+        if (status[2:0] != STATE_ESTIMATE)
+            fail($sformatf("test mode: STATUS %h after lane 1 reset, expected ESTIMATE", status));
+        note($sformatf("test mode: ALIGN left %0d to %0d cycles after the lane 1 release", seen - start, cycle - start));
+        resume_checks();
+        wait_sync(LOCK_LIMIT, "test mode, after lane 1 reset");
+        set_yturn();
+        expect_events(32'h1 << (EVENT_RESTART + 1), 32'h0000_01FF, "test mode, lane 1 reset");
+        wait_cycles(LOCKED_WINDOW);
+        check_locked_status("test mode, after lane 1 reset");
     endtask
 
     // Configuration traffic during LOCK
@@ -1655,22 +1831,14 @@ module kkrx_slice_tb;
         expect_events(32'h0, EVENTS_ALL, "configuration reads");
     endtask
 
-    // Capture, tap store and TAP_LOAD
-    task automatic run_capture();
+    // One capture from START to the read-back of all 768 words, which must be the three lanes'
+    // words of one stream range that starts at a marker.
+    task automatic capture_and_match(input string what);
         logic [31:0] data;
         logic [31:0] captured [3][256];
         int          start_word;
         longint      start;
-        logic [15:0] taps [12];
-        logic [15:0] loaded [12];
-        logic [15:0] doubled [12];
-        logic [15:0] negated [12];
-        longint      entries;
-        logic [63:0] word;
-
-        set_skew(0, 6, 2);
-        set_wander(1.0, 3000.0);
-        bring_up(CHANNEL_NOMINAL, "capture", 1);
+        longint      done;
 
         // capture and a read while busy
         write_register(REG_CAPTURE, 32'h1);
@@ -1678,15 +1846,16 @@ module kkrx_slice_tb;
         expect_failure(OPCODE_READ, REG_CAPTURE0, 32'h0, STATUS_ERROR);
         read_register(REG_CAPTURE, data);
         if (data[2:0] != 3'b010)
-            fail($sformatf("CAPTURE reads %h during a capture, expected BUSY alone", data));
+            fail($sformatf("%s: CAPTURE reads %h during a capture, expected BUSY alone", what, data));
         while (data[2:0] != 3'b100 && cycle - start < 1000)
             read_register(REG_CAPTURE, data);
         if (data[2:0] != 3'b100)
-            fail($sformatf("CAPTURE reads %h, capture not done", data));
+            fail($sformatf("%s: CAPTURE reads %h, capture not done", what, data));
+        done = cycle;
 
         // 256 words, after at most one frame of waiting for the marker
         if (cycle - start < 256 || cycle - start > 256 + FRAME_WORDS + 16)
-            fail($sformatf("capture done %0d cycles after START, expected 256 to %0d", cycle - start,
+            fail($sformatf("%s: capture done %0d cycles after START, expected 256 to %0d", what, cycle - start,
                            256 + FRAME_WORDS + 16));
 
         for (int lane = 0; lane < 3; lane++)
@@ -1708,14 +1877,36 @@ module kkrx_slice_tb;
                 start_word = frame * FRAME_WORDS;
         end
         if (start_word < 0) begin
-            fail("captured words are not aligned lane words starting at a marker");
+            fail($sformatf("%s: captured words are not aligned lane words starting at a marker", what));
             for (int lane = 0; lane < 3; lane++)
                 note($sformatf("lane %0d captured %h %h %h %h", lane, captured[lane][0], captured[lane][1],
                                captured[lane][2], captured[lane][3]));
         end else begin
-            note($sformatf("capture starts at stream word %0d", start_word));
+            note($sformatf("%s: capture starts at stream word %0d, done %0d cycles after START", what, start_word,
+                           done - start));
         end
         expect_failure(OPCODE_WRITE, REG_CAPTURE0, 32'h1, STATUS_ERROR);
+    endtask
+
+    // Capture, tap store and TAP_LOAD
+    task automatic run_capture();
+        logic [31:0] data;
+        logic [31:0] value;
+        int          turns;
+        longint      compared;
+        longint      start;
+        logic [15:0] taps [12];
+        logic [15:0] loaded [12];
+        logic [15:0] doubled [12];
+        logic [15:0] negated [12];
+        longint      entries;
+        logic [63:0] word;
+
+        set_skew(0, 6, 2);
+        set_wander(1.0, 3000.0);
+        bring_up(CHANNEL_NOMINAL, "capture", 1);
+
+        capture_and_match("capture");
 
         // capture restarted while busy
         write_register(REG_CAPTURE, 32'h1);
@@ -1774,7 +1965,7 @@ module kkrx_slice_tb;
             wait_unlocked(UNLOCK_LIMIT, "TAP_LOAD of a saturating set");
             start = cycle;
             while (lock_entries == entries && cycle - start < 1000)
-                @(posedge core_clk);
+                @(posedge slice_clk);
             if (lock_entries == entries)
                 fail("no LOCK within 1000 cycles with every window taken");
             saturation_mode  = mode;
@@ -1796,18 +1987,36 @@ module kkrx_slice_tb;
         wait_unlocked(UNLOCK_LIMIT, "TAP_LOAD of the synthetic set");
         start = cycle;
         while (lock_entries == entries && cycle - start < 1000)
-            @(posedge core_clk);
-        exact_mode = 1;
-        wait_cycles(100);
-        for (int index = 0; index < 20; index++)
-            read_status(data);
-        wait_cycles(100);
-        exact_mode = 0;
-        if (exact_words < 200 || exact_next < 0)
-            fail($sformatf("synthetic channel: only %0d locked words compared", exact_words));
-        else
-            note($sformatf("synthetic channel: %0d locked words compared exactly, %0d differ", exact_words,
-                           exact_errors));
+            @(posedge slice_clk);
+
+        // Every YTURN value in turn, because each maps the Y values through its own sign changes.
+        // The compare pauses while CONTROL is written and finds its place again afterwards.
+        turns = int'(control_shadow[3:2]);
+        for (int step = 0; step < 4; step++) begin
+            if (step > 0) begin
+                exact_mode = 0;
+                value      = control_shadow;
+                value[3:2] = 2'(turns + step);
+                write_control(value);
+            end
+            compared     = exact_words;
+            exact_next   = -1;
+            exact_misses = 0;
+            exact_mode   = 1;
+            wait_cycles(100);
+            for (int index = 0; index < 10; index++)
+                read_status(data);
+            wait_cycles(50);
+            exact_mode = 0;
+            if (exact_words - compared < 150 || exact_next < 0)
+                fail($sformatf("synthetic channel, YTURN %0d: only %0d locked words compared", control_shadow[3:2],
+                               exact_words - compared));
+        end
+        value      = control_shadow;
+        value[3:2] = 2'(turns);
+        write_control(value);
+        note($sformatf("synthetic channel: %0d locked words compared exactly over four YTURN values, %0d differ",
+                       exact_words, exact_errors));
         switch_channel(CHANNEL_NOMINAL);
         wait_cycles(3 * FRAME_WORDS);
 
@@ -1817,6 +2026,9 @@ module kkrx_slice_tb;
         resume_checks();
         wait_sync(LOCK_LIMIT, "after the saturating sets");
         set_yturn();
+
+        // taps adapting on history values next to saturation
+        check_history_rate();
 
         // TAP_LOAD outside ACQUIRE and LOCK, then an estimate on a carrier without signal. Its
         // Y phase sum is zero, so the seed keeps the unturned Y rows, and with no Y component
@@ -1851,6 +2063,100 @@ module kkrx_slice_tb;
         wait_sync(LOCK_LIMIT, "after RESTART");
         set_yturn();
         wait_cycles(LOCKED_WINDOW);
+    endtask
+
+    // ==================================================================
+    // History values at the saturation limit
+    // ==================================================================
+
+    // On the constant channel below the phase is zero, and every symbol of both slots has w0 = 8
+    // w units and one of w1, w2 at -15.625 or +15.625, the other at 0. Its history value c1 or c2
+    // is then -125 or +125 (3 fraction bits), three codes inside saturation. With zero taps X real
+    // sits at -32, whose folded-modulus error is -8, and sin is below the resolution of the history
+    // values, so the gradient of Re b is that error times the stored c1 of both slots, and the
+    // gradient of Im b the same with c2. The running mean leaves the value less 109 in each slot
+    // (-16 or +16), so at step 10 tap 1 (Re b) or tap 2 (Im b) moves by 64 accumulator units, a
+    // quarter of a code, in every cycle, down for -125 and up for +125.
+    localparam int HISTORY_SET       = 37;
+    localparam int HISTORY_STEP      = 10;
+    localparam int HISTORY_SETTLE    = 2000;
+    localparam int HISTORY_WINDOW    = 800;
+    localparam int HISTORY_INTENSITY = 64;
+
+    // A register read samples its source in the cycle after the packet's last word.
+    task automatic read_sampled(input logic [11:0] address, output logic [31:0] data, output longint sampled);
+        int         id;
+        longint     start;
+        id    = submit(OPCODE_READ, address, 32'h0, 1, 0);
+        start = cycle;
+        while (!result_done.exists(id) && cycle - start < 100)
+            @(posedge slice_clk);
+        if (!result_done.exists(id) || result_status[id] != STATUS_OK) begin
+            fail($sformatf("read of %h not answered with data", address));
+            data = 32'h0;
+        end else begin
+            data = result_data[id];
+        end
+        sampled = taken_cycle[id] + 1;
+        result_done.delete(id);
+        result_status.delete(id);
+        result_data.delete(id);
+    endtask
+
+    task automatic check_history_rate();
+        logic [31:0] saved;
+        logic [31:0] frozen;
+        logic [15:0] zero [12];
+        logic [31:0] first;
+        logic [31:0] last;
+        longint      first_cycle;
+        longint      last_cycle;
+        int          moved;
+        real         expected;
+        int          lane;
+        int          sample;
+
+        pause_checks();
+        saved  = control_shadow;
+        frozen = (saved & ~(32'h1 << CONTROL_ADAPT) & ~32'h0000_00F0) | (32'(HISTORY_STEP) << 4);
+        write_register(REG_ACQUIRE_TIMEOUT, 32'h0);
+        write_control(frozen);
+        zero = '{default: 16'h0};
+        write_set(HISTORY_SET, zero);
+
+        u_lane0.constant_sample = 8'(HISTORY_INTENSITY);
+        switch_channel(CHANNEL_CONSTANT);
+        write_register(REG_TAP_LOAD, 32'(HISTORY_SET));
+        wait_unlocked(UNLOCK_LIMIT, "TAP_LOAD of zero taps");
+
+        // lane 1 at -125 and +125, then lane 2
+        for (int phase = 0; phase < 4; phase++) begin
+            lane   = 1 + phase / 2;
+            sample = phase % 2 == 0 ? -125 : 125;
+            u_lane1.constant_sample = lane == 1 ? 8'(sample) : 8'h0;
+            u_lane2.constant_sample = lane == 2 ? 8'(sample) : 8'h0;
+
+            // The running mean settles with a time constant of 128 valid cycles.
+            wait_cycles(HISTORY_SETTLE);
+            write_control(frozen | (32'h1 << CONTROL_ADAPT));
+            wait_cycles(32);
+            read_sampled(REG_TAP0 + 12'(lane), first, first_cycle);
+            wait_cycles(HISTORY_WINDOW);
+            read_sampled(REG_TAP0 + 12'(lane), last, last_cycle);
+            write_control(frozen);
+
+            moved    = int'(signed'(last[15:0])) - int'(signed'(first[15:0]));
+            expected = (sample < 0 ? -0.25 : 0.25) * real'(last_cycle - first_cycle);
+            if (real'(moved) - expected > 1.0 || real'(moved) - expected < -1.0)
+                fail($sformatf("lane %0d at %0d: tap %0d moved by %0d codes in %0d cycles, expected %0.2f", lane,
+                               sample, lane, moved, last_cycle - first_cycle, expected));
+            else
+                note($sformatf("lane %0d at %0d: tap %0d moved by %0d codes in %0d cycles", lane, sample, lane, moved,
+                               last_cycle - first_cycle));
+        end
+
+        write_register(REG_ACQUIRE_TIMEOUT, ACQUIRE_TIMEOUT_RESET);
+        write_control(saved);
     endtask
 
     // PDL and the carrier condition
@@ -2084,7 +2390,7 @@ module kkrx_slice_tb;
         entries = lock_entries;
         start   = cycle;
         while (lock_entries == entries && cycle - start < longint'(LOCK_LIMIT))
-            @(posedge core_clk);
+            @(posedge slice_clk);
         if (lock_entries == entries)
             fail($sformatf("%s: no entry to LOCK within %0d cycles", what, LOCK_LIMIT));
         entry = cycle;
@@ -2148,7 +2454,7 @@ module kkrx_slice_tb;
             if (attempt > 0) begin
                 write_at = entry + loss - longint'(lead);
                 while (cycle < write_at)
-                    @(posedge core_clk);
+                    @(posedge slice_clk);
                 write_register(REG_SAVE_INTERVAL, 32'h1);
             end
             wait_unlocked(UNLOCK_LIMIT, $sformatf("rollback attempt %0d", attempt));
@@ -2261,22 +2567,21 @@ module kkrx_slice_tb;
     // Main
     // ==================================================================
 
-    int  lane_argument = 0;
-
     initial begin
         if ($value$plusargs("test=%s", test_name) == 0)
             test_name = "workload";
         if ($value$plusargs("period_ns=%f", period_ns) == 0)
             period_ns = 0.8;
-        if ($value$plusargs("lane=%d", lane_argument) == 0)
-            lane_argument = 0;
+        cycle_ns = period_ns;
         $display("RUN    %s  period %0.3f ns", test_name, period_ns);
 
         case (test_name)
             "workload":  run_workload();
             "occupancy": run_occupancy();
             "corereset": run_core_reset();
-            "lanereset": run_lane_reset(lane_argument);
+            "lanereset": run_lane_resets();
+            "lanepair":  run_lane_pair();
+            "testmode":  run_test_mode();
             "config":    run_config_reads();
             "capture":   run_capture();
             "pdl":       run_pdl();

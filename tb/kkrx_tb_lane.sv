@@ -7,6 +7,7 @@ module kkrx_tb_lane
 #(
     parameter int LANE = 0
 ) (
+    input  logic        follow_clk,
     output logic        lane_clk,
     output logic [31:0] data,
     output logic        marker
@@ -36,6 +37,14 @@ module kkrx_tb_lane
     real wander_cycles  = 3000.0;
     real wander_start   = 0.0;
     int  skew_words     = 0;
+
+    // In test mode the slice clocks every lane with scan_clk, so the words follow that clock
+    // and the lane clock stays low.
+    bit  follow         = 0;
+    real follow_ns      = 2.0;
+
+    // one sample value per lane for the constant channel
+    logic [7:0] constant_sample = 8'h0;
 
     // phase slip, to run a buffer empty or full
     real slip_ns_per_cycle = 0.0;
@@ -77,14 +86,45 @@ module kkrx_tb_lane
         return int'(result);
     endfunction
 
+    // word of the current stream index
+    task automatic next_word();
+        int word_index;
+        stream_index = edges - longint'(skew_words);
+        if (switch_index >= 0 && stream_index >= switch_index) begin
+            channel      = next_channel;
+            switch_index = -1;
+        end
+        word_index = wrap(stream_index, VECTOR_WORDS);
+        marker     = (wrap(stream_index, FRAME_WORDS) == 0 && stream_index != drop_marker)
+                  || stream_index == extra_marker;
+        if (stream_index >= corrupt_from && stream_index < corrupt_to) begin
+            noise = {noise[30:0], noise[31] ^ noise[21] ^ noise[1] ^ noise[0]};
+            data  = noise ^ {noise[15:0], noise[31:16]};
+        end else if (channel == CHANNEL_SYNTHETIC || channel == CHANNEL_CARRIER_ONLY) begin
+            data = synthetic_word(LANE, stream_index, channel == CHANNEL_SYNTHETIC);
+        end else if (channel == CHANNEL_CONSTANT) begin
+            data = {4{constant_sample}};
+        end else begin
+            data = vectors[channel * VECTOR_WORDS + word_index];
+        end
+    endtask
+
     initial begin
         real target;
-        int word_index;
 
         lane_clk = 1'b0;
         data     = 32'h0;
         marker   = 1'b0;
         wait (started);
+
+        if (follow) begin
+            forever begin
+                @(posedge follow_clk);
+                #(follow_ns);
+                next_word();
+                edges = edges + 1;
+            end
+        end
 
         forever begin
             target = edge_time(edges);
@@ -94,22 +134,7 @@ module kkrx_tb_lane
 
             // data change 200 ps after the edge, inside the 40 to 360 ps window
             #(0.2);
-            stream_index = edges - longint'(skew_words);
-            if (switch_index >= 0 && stream_index >= switch_index) begin
-                channel      = next_channel;
-                switch_index = -1;
-            end
-            word_index = wrap(stream_index, VECTOR_WORDS);
-            marker     = (wrap(stream_index, FRAME_WORDS) == 0 && stream_index != drop_marker)
-                      || stream_index == extra_marker;
-            if (stream_index >= corrupt_from && stream_index < corrupt_to) begin
-                noise = {noise[30:0], noise[31] ^ noise[21] ^ noise[1] ^ noise[0]};
-                data  = noise ^ {noise[15:0], noise[31:16]};
-            end else if (channel == CHANNEL_SYNTHETIC || channel == CHANNEL_CARRIER_ONLY) begin
-                data = synthetic_word(LANE, stream_index, channel == CHANNEL_SYNTHETIC);
-            end else begin
-                data = vectors[channel * VECTOR_WORDS + word_index];
-            end
+            next_word();
 
             #(period_ns / 2.0 - 0.2);
             lane_clk = 1'b0;

@@ -25,6 +25,9 @@ package kkrx_tb_pkg;
     localparam int CHANNEL_CARRIER_ONLY = 6;
     localparam int SYNTHETIC_INTENSITY  = 160;
 
+    // Also generated, with every sample of a lane at one value set per lane.
+    localparam int CHANNEL_CONSTANT     = 7;
+
     function automatic string channel_name(input int channel);
         case (channel)
             CHANNEL_NOMINAL:      return "nominal";
@@ -33,9 +36,13 @@ package kkrx_tb_pkg;
             CHANNEL_PDL:          return "pdl";
             CHANNEL_SYNTHETIC:    return "synthetic";
             CHANNEL_CARRIER_ONLY: return "carrier";
+            CHANNEL_CONSTANT:     return "constant";
             default:              return "nocarrier";
         endcase
     endfunction
+
+    // scan_clk period, which also clocks the whole slice in test mode
+    localparam real SCAN_PERIOD_NS = 10.0;
 
     // X symbol error rate bound in LOCK, from the datapath specification (section 4.2)
     localparam real X_ERROR_RATE_MAX = 5.0e-2;
