@@ -327,7 +327,8 @@ foreach inst $scan {
 result [expr {$loose == 0}] scan/enable "$loose scan flops with SE unconnected or tied"
 
 # Chains: follow each scan_in port from SI to QN until a scan_out port. Buffers and lockup
-# latches may sit between two flops, so the search passes through up to four of them.
+# latches may sit between two flops, and an AND with scan_en before scan_out, so the search
+# passes through up to four of them.
 proc next_step {net depth} {
     foreach iterm [$net getITerms] {
         if {[[$iterm getMTerm] getName] eq "SI"} {
@@ -341,7 +342,7 @@ proc next_step {net depth} {
     if {$depth >= 4} { return {} }
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {![$iterm isInputSignal] || ![regexp {^(BUF|DLL|DHL)} [[$inst getMaster] getName]]} continue
+        if {![$iterm isInputSignal] || ![regexp {^(BUF|DLL|DHL|AND2)} [[$inst getMaster] getName]]} continue
         set output [[$inst getFirstOutput] getNet]
         if {$output eq "NULL"} continue
         set found [next_step $output [expr {$depth + 1}]]

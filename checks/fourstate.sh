@@ -18,13 +18,13 @@ cells=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}/verilog/stdcell
 # ------------------------------------------------------------------
 
 if [ -z "$netlist" ]; then
-    build=build/checks/fourstate_rtl
+    build=${FOURSTATE_BUILD:-build/checks/fourstate_rtl}
     sources=("$rtl"/*.sv
              "$cells/asap7sc7p5t_AO_RVT_TT_201020.v"
              "$cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v"
              "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v")
 else
-    build=build/checks/fourstate_netlist
+    build=${FOURSTATE_BUILD:-build/checks/fourstate_netlist}
     sources=("$netlist" build/checks/asap7_cells.v)
 fi
 sources+=(tb/models/*.v checks/fourstate_tb.sv)

@@ -20,7 +20,8 @@ set block [ord::get_db_block]
 # ------------------------------------------------------------------
 
 # From a net to the next scan flop or to a scan_out port, through at most four buffers,
-# inverters or lockup latches. Returns the kind, the object, the next net and the inversions.
+# inverters, lockup latches or the AND gates that hold scan_out low in functional mode.
+# Returns the kind, the object, the next net and the inversions.
 proc next_step {net depth} {
     foreach iterm [$net getITerms] {
         if {[[$iterm getMTerm] getName] eq "SI"} {
@@ -35,7 +36,7 @@ proc next_step {net depth} {
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|DLL|DHL)} $master]} continue
+        if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|DLL|DHL|AND2)} $master]} continue
         set output [[$inst getFirstOutput] getNet]
         if {$output eq "NULL"} continue
         set found [next_step $output [expr {$depth + 1}]]

@@ -40,43 +40,67 @@ foreach inst [$block getInsts] {
     dict lappend flops [clock_root $inst] $inst
 }
 
-# Lane trees first, then the core tree
-set order {}
-foreach root [lsort [dict keys $flops]] {
-    if {[string match u_lane* $root]} { lappend order $root }
-}
-foreach root [lsort [dict keys $flops]] {
-    if {$root ni $order} { lappend order $root }
-}
-
-# Within a tree, columns 10 um wide, walked north and south in turn
-set sequence {}
-foreach root $order {
-    set keyed {}
-    foreach flop [dict get $flops $root] {
-        lassign [$flop getLocation] x y
-        set column [expr {int($x / (10.0 * [$block getDbUnitsPerMicron]))}]
-        set key [expr {$column % 2 ? -$y : $y}]
-        lappend keyed [list $column $key $flop]
-    }
-    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-        lappend sequence [list $root [lindex $item 2]]
-    }
-    puts "stitch: [llength [dict get $flops $root]] flops on $root"
-}
-
 # ------------------------------------------------------------------
 # Chains
 # ------------------------------------------------------------------
 
-set total [llength $sequence]
-set chains {}
-set start 0
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    set length [expr {$total / $scan_chains + ($chain < $total % $scan_chains ? 1 : 0)}]
-    lappend chains [lrange $sequence $start [expr {$start + $length - 1}]]
-    incr start $length
+# The scan ports are on the east edge, so each chain is a band of rows that runs west along its
+# upper half and back east along its lower half, with both ends near the ports. Lane registers
+# are walked by tree at the western turn, so a chain changes tree twice for each lane it meets.
+proc walk {items order} {
+    set core {}
+    set lanes {}
+    foreach item $items {
+        lassign $item y root flop
+        set entry [list $root [lindex [$flop getLocation] 0] $flop]
+        if {[string match u_lane* $root]} { lappend lanes $entry } else { lappend core $entry }
+    }
+    set core  [lsort -integer -$order -index 1 $core]
+    set lanes [lsort -$order -index 0 [lsort -integer -$order -index 1 $lanes]]
+    set parts [expr {$order eq "decreasing" ? [list $core $lanes] : [list $lanes $core]}]
+    set walked {}
+    foreach part $parts {
+        foreach entry $part { lappend walked [list [lindex $entry 0] [lindex $entry 2]] }
+    }
+    return $walked
 }
+
+set by_height {}
+dict for {root members} $flops {
+    foreach flop $members { lappend by_height [list [lindex [$flop getLocation] 1] $root $flop] }
+}
+set by_height [lsort -integer -index 0 $by_height]
+set total [llength $by_height]
+
+# Bands from south to north go to the scan ports in the same order.
+set ports {}
+for {set index 0} {$index < $scan_chains} {incr index} {
+    set term [$block findBTerm "scan_in\[$index\]"]
+    lappend ports [list [[$term getBBox] yMin] $index]
+}
+set band_of {}
+set band 0
+foreach port [lsort -integer -index 0 $ports] {
+    dict set band_of [lindex $port 1] $band
+    incr band
+}
+
+set bands {}
+set start 0
+for {set band 0} {$band < $scan_chains} {incr band} {
+    set length [expr {$total / $scan_chains + ($band < $total % $scan_chains ? 1 : 0)}]
+    set members [lrange $by_height $start [expr {$start + $length - 1}]]
+    incr start $length
+    set half [expr {$length / 2}]
+    set lower [lrange $members 0 [expr {$half - 1}]]
+    set upper [lrange $members $half end]
+    lappend bands [concat [walk $upper decreasing] [walk $lower increasing]]
+}
+set chains {}
+for {set index 0} {$index < $scan_chains} {incr index} {
+    lappend chains [lindex $bands [dict get $band_of $index]]
+}
+dict for {root members} $flops { puts "stitch: [llength $members] flops on $root" }
 
 # A chain must not end on the first stage of a synchronizer, so the last other flop moves to its end.
 set fixed {}
@@ -91,6 +115,8 @@ set chains $fixed
 
 set latch_master  [$db findMaster DLLx1_ASAP7_75t_L]
 set buffer_master [$db findMaster BUFx4_ASAP7_75t_L]
+set gate_master   [$db findMaster AND2x2_ASAP7_75t_L]
+set scan_enable   [[$block findBTerm $scan_enable_port] getNet]
 
 # Place a new cell on top of a neighbour; detailed placement legalizes it.
 proc new_cell {master name beside} {
@@ -140,7 +166,15 @@ foreach chain $chains {
         set previous_root $root
     }
 
-    # The RTL ties scan_out low. Its port buffer now takes the last flop instead.
+    # The last flops have no reset, so scan_out would be unknown in functional mode. An AND with
+    # scan_en holds it low there, as the RTL does.
+    set gate [new_cell $gate_master scan_out_gate_$index $previous]
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect $scan_enable
+    set net [new_net scan_out_gate_net_$index]
+    [$gate findITerm Y] connect $net
+
+    # The RTL ties scan_out low. Its port buffer now takes the gate instead.
     set port [$block findBTerm "scan_out\[$index\]"]
     set driver [[$port getNet] getFirstOutput]
     if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
@@ -148,8 +182,11 @@ foreach chain $chains {
         $input disconnect
         $input connect $net
     } else {
+        # The tie net may carry the port's name, which a written netlist would then drive twice.
+        set tie [$port getNet]
         $port disconnect
         $port connect $net
+        if {[$tie getName] eq [$port getName]} { $tie rename scan_out_tie_$index }
     }
 
     puts "stitch: chain $index, [llength $chain] flops"
