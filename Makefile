@@ -24,7 +24,7 @@ SETTINGS := flow/settings.tcl
 LOAD     := flow/load.tcl constraints/func.sdc constraints/common.tcl
 
 .DELETE_ON_ERROR:
-.PHONY: synth scan floorplan pdn global_place stitch place times check-floorplan ci-flow early
+.PHONY: synth scan floorplan pdn global_place stitch place cts global_route route times check-floorplan ci-flow early
 .PHONY: ci ci-function ci-layout ir-estimate clean-flow FORCE
 
 synth:        $(BUILD)/synth.v
@@ -34,6 +34,9 @@ pdn:          $(BUILD)/pdn.odb
 global_place: $(BUILD)/global_place.odb
 stitch:       $(BUILD)/stitch.odb
 place:        $(BUILD)/place.odb
+cts:          $(BUILD)/cts.odb
+global_route: $(BUILD)/grt.odb
+route:        $(BUILD)/route.odb
 
 # ------------------------------------------------------------------
 # Content stamps
@@ -121,8 +124,29 @@ $(BUILD)/place.odb: $(BUILD)/place.stamp
 	$(call openroad_stage,place)
 	@cat $(BUILD)/place.rpt
 
+$(BUILD)/cts.stamp: $(BUILD)/place.odb FORCE
+	$(call stamp,cts,$< flow/cts.tcl $(LOAD),$(call settings_hash,$(KIT)|Placement|Clock tree))
+
+$(BUILD)/cts.odb: $(BUILD)/cts.stamp
+	$(call openroad_stage,cts)
+	@cat $(BUILD)/cts.rpt
+
+$(BUILD)/global_route.stamp: $(BUILD)/cts.odb FORCE
+	$(call stamp,global_route,$< flow/global_route.tcl $(LOAD),$(call settings_hash,$(KIT)|Placement|Clock tree|Routing))
+
+$(BUILD)/grt.odb: $(BUILD)/global_route.stamp
+	$(call openroad_stage,global_route)
+	@cat $(BUILD)/grt.rpt
+
+$(BUILD)/route.stamp: $(BUILD)/grt.odb FORCE
+	$(call stamp,route,$< flow/route.tcl $(LOAD),$(call settings_hash,$(KIT)|Routing))
+
+$(BUILD)/route.odb: $(BUILD)/route.stamp
+	$(call openroad_stage,route)
+	@cat $(BUILD)/route.rpt
+
 times:
-	@cat $(wildcard $(foreach stage,synth scan floorplan pdn global_place stitch place,$(BUILD)/$(stage).time))
+	@cat $(wildcard $(foreach stage,synth scan floorplan pdn global_place stitch place cts global_route route final gds,$(BUILD)/$(stage).time))
 
 # ------------------------------------------------------------------
 # Checks

@@ -163,12 +163,20 @@ the chains are stitched, SI is tied to the flop's own QN. The eight flops of the
 have an asynchronous clear and stay plain flops.
 
 After global placement the flops are stitched into eight chains whose lengths differ by at most one.
-The chain order takes the lane 0, lane 1 and lane 2 trees first and the core tree last, and within
-a tree walks columns 10 um wide, north and south in turn. A lockup latch (DLLx1_ASAP7_75t_L, on the
-clock of the flop before it) is placed wherever a chain passes from one clock tree to the next, so
-a chain can cross trees whatever the skew between them. No chain ends on the first stage of a
-synchronizer. Each scan_in port drives its chain through a BUFx4, and the port buffer of each
-scan_out port, which the RTL ties low, is moved to the last flop of its chain.
+The scan ports lie on the east edge, so each chain takes one band of rows, one eighth of the flops
+counted from the south, and walks west along the upper half of the band and back east along the
+lower half. Both ends of every chain then lie near the ports. The bands go to the ports in the order
+of their height. In each half the lane registers are walked lane by lane at the western turn, so a
+chain changes clock tree only twice for each lane that it meets. A lockup latch (DLLx1_ASAP7_75t_L,
+on the clock of the flop before it) is placed wherever a chain passes from one clock tree to the
+next, so a chain can cross trees whatever the skew between them. No chain ends on the first stage of
+a synchronizer. Each scan_in port drives its chain through a BUFx4. The port buffer of each scan_out
+port, which the RTL ties low, takes an AND2 of the last flop and scan_en, which holds scan_out at 0
+in func as the RTL does.
+
+An earlier order took chunks of one walk from west to east. Two chains then started more than
+300 um from their scan_in ports, and in func mode, where scan_in has the configuration budget of
+360 ps, those paths missed by up to 222 ps once the clock tree was built.
 
 4. Floorplan
 ============

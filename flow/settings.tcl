@@ -23,13 +23,13 @@ foreach tag $vt_tags {
     lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
 }
 
-# Slow corner, SS 0.63 V 100 C
+# Liberty of one corner (SS or FF), with the platform's file dates
 proc corner_libs {corner} {
     set libs {}
     foreach tag $::vt_tags {
         set vt ${tag}VT
-        foreach group {AO INVBUF OA SIMPLE} {
-            lappend libs {*}[glob $::platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib*]
+        foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+            lappend libs $::platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$date.lib.gz
         }
         lappend libs $::platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
     }
@@ -147,3 +147,52 @@ set port_buffer      BUFx4_ASAP7_75t_L
 set slvt_limit_pct   32
 set thread_count     8
 if {[info exists ::env(THREADS)]} { set thread_count $::env(THREADS) }
+
+# ------------------------------------------------------------------
+# Fill and GDS
+# ------------------------------------------------------------------
+
+# Filler only. Decap has M1 shapes of its own, so it can go in only before detailed routing.
+# The filler beside a cell must be of its threshold flavour, so every flavour gets its own.
+set fill_cells {}
+foreach tag $vt_tags {
+    lappend fill_cells FILLERxp5_ASAP7_75t_$tag FILLER_ASAP7_75t_$tag
+}
+
+set klayout_tech     $platform_dir/KLayout/asap7.lyt
+set cell_gds {}
+foreach tag $vt_tags {
+    lappend cell_gds $platform_dir/gds/asap7sc7p5t_28_${tag}_220121a.gds
+}
+
+# The kit has no layout for any of its fake memories, so all six macros stay empty cells in the GDS.
+set gds_empty_cells  $macro_masters
+
+# ------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------
+
+set clock_wire_layer       M5
+set tap_count              4
+set clock_root_cell        BUFx16f_ASAP7_75t_SL
+set tap_cell_clock         BUFx16f_ASAP7_75t_SL
+set gate_cell_clock        ICGx4_ASAP7_75t_L
+set tree_root_buffer       BUFx16f_ASAP7_75t_SL
+set tree_buffers           {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set sink_cluster_size      20
+set sink_cluster_diameter  30
+set trunk_ndr_width        {M4:M7 *2}
+set trunk_ndr_spacing      {M4:M7 *2}
+set delay_cell             BUFx2_ASAP7_75t_L
+set balance_rounds         8
+set balance_step_ps        14
+set setup_margin_ps        0
+set hold_margin_ps         5
+
+# ------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------
+
+set grt_adjustment             0.25
+set grt_congestion_iterations  50
+set drt_end_iteration          64

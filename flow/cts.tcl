@@ -1,0 +1,381 @@
+# ------------------------------------------------------------------
+# cts.tcl : clock trunk, trees, balancing and repair
+# ------------------------------------------------------------------
+
+source flow/settings.tcl
+set checkpoint $::env(BUILD_DIR)/place.odb
+
+# Setup is repaired at SS and hold at SS and FF, so both corners are loaded.
+set corners {SS FF}
+source flow/load.tcl
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+proc master {name} {
+    set found [$::db findMaster $name]
+    if {$found eq "NULL"} { error "no master $name" }
+    return $found
+}
+
+proc pin_of {inst_name pin_name} {
+    set inst [$::block findInst $inst_name]
+    if {$inst eq "NULL"} { error "no instance $inst_name" }
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL"} { error "no pin $inst_name/$pin_name" }
+    return $iterm
+}
+
+proc new_cell {master_name name x y} {
+    set inst [odb::dbInst_create $::block [master $master_name] $name]
+    $inst setLocation [expr {round($x * 1000)}] [expr {round($y * 1000)}]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+proc new_net {name} {
+    set net [odb::dbNet_create $::block $name]
+    $net setSigType CLOCK
+    return $net
+}
+
+proc location_um {inst} {
+    lassign [$inst getLocation] x y
+    return [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+}
+
+# ------------------------------------------------------------------
+# Clock cells
+# ------------------------------------------------------------------
+
+# The muxes and gates are instantiated as RVT in the RTL, and the clock path takes LVT.
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[regexp {^(AO22x2|ICGx1)_ASAP7_75t_R$} $name -> base] \
+            && [regexp {clock_(mux|gate)} [$inst getName]]} {
+        $inst swapMaster [master ${base}_ASAP7_75t_L]
+    }
+}
+
+# The gates drive the roots of trees with up to 1,200 sinks.
+foreach name {u_stokes_clock_gate.u_icg u_capture.u_clock_gate.u_icg} {
+    [$block findInst $name] swapMaster [master $gate_cell_clock]
+}
+
+# ------------------------------------------------------------------
+# Core trunk and taps
+# ------------------------------------------------------------------
+
+set core_mux   [$block findInst u_core_clock_mux.u_mux]
+set core_net   [[pin_of u_core_clock_mux.u_mux Y] getNet]
+set gates      [list u_stokes_clock_gate.u_icg u_capture.u_clock_gate.u_icg]
+set lane_muxes [list u_lane0.u_clock_mux.u_mux u_lane1.u_clock_mux.u_mux u_lane2.u_clock_mux.u_mux]
+
+# SRAM clock pins leave the tree builder and are hung on a register leaf afterwards,
+# so that the macros are not clocked from a tree of their own ahead of the flops.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] ni {clk wclk rclk}} continue
+        lappend macro_clocks $iterm [[$iterm getNet] getName]
+        $iterm disconnect
+    }
+}
+
+# Core sinks by x
+set core_sinks {}
+foreach iterm [$core_net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[$inst getName] in [concat $gates $lane_muxes]} continue
+    lappend core_sinks [list [lindex [location_um $inst] 0] $iterm]
+}
+set core_sinks [lsort -real -index 0 $core_sinks]
+set sink_count [llength $core_sinks]
+
+# Each tap takes a quarter of the sinks and sits at the median x of its quarter.
+set core_area   [$block getCoreArea]
+set trunk_y     [expr {([$core_area yMin] + [$core_area yMax]) / 2000.0}]
+set tap_nets    {}
+set taps        {}
+set trunk_net   [new_net clock_trunk]
+lassign [location_um $core_mux] root_x root_y
+set root        [new_cell $clock_root_cell clock_root $root_x [expr {$root_y - 1.08}]]
+set core_net_name [$core_net getName]
+[$root findITerm A] connect $core_net
+[$root findITerm Y] connect $trunk_net
+
+for {set tap 0} {$tap < $tap_count} {incr tap} {
+    set first [expr {$tap * $sink_count / $tap_count}]
+    set last  [expr {($tap + 1) * $sink_count / $tap_count - 1}]
+    set tap_x [lindex $core_sinks [expr {($first + $last) / 2}] 0]
+    set inst  [new_cell $tap_cell_clock clock_tap$tap $tap_x $trunk_y]
+    set net   [new_net clock_tap$tap]
+    [$inst findITerm A] connect $trunk_net
+    [$inst findITerm Y] connect $net
+    foreach sink [lrange $core_sinks $first $last] {
+        set iterm [lindex $sink 1]
+        $iterm disconnect
+        $iterm connect $net
+    }
+    lappend taps [list $tap_x $inst $net]
+    lappend tap_nets [$net getName]
+    puts [format "tap %d at x %.1f um: %d sinks" $tap $tap_x [expr {$last - $first + 1}]]
+}
+
+proc nearest_tap {x} {
+    set best {}
+    foreach tap $::taps {
+        set distance [expr {abs([lindex $tap 0] - $x)}]
+        if {$best eq {} || $distance < [lindex $best 0]} { set best [list $distance {*}$tap] }
+    }
+    return [lrange $best 1 end]
+}
+
+# Each clock gate takes the tap nearest the middle of its sinks. It is placed beside that tap and
+# fed by a buffer of its own from the trunk, so that it does not wait for the tap's tree.
+set gated_nets {}
+set gate_feeds {}
+foreach name $gates {
+    set inst [$block findInst $name]
+    set gated [[$inst findITerm GCLK] getNet]
+    set xs {}
+    foreach iterm [$gated getITerms] {
+        if {![$iterm isOutputSignal]} { lappend xs [lindex [location_um [$iterm getInst]] 0] }
+    }
+    set xs [lsort -real $xs]
+    lassign [nearest_tap [lindex $xs [expr {[llength $xs] / 2}]]] tap_x tap_inst tap_net
+    lassign [location_um $tap_inst] x y
+    set feed_name clock_[lindex [split $name .] end-1]_feed
+    set feed [new_cell $tap_cell_clock $feed_name [expr {$x + 2.0}] $y]
+    set feed_net [new_net $feed_name]
+    [$feed findITerm A] connect $trunk_net
+    [$feed findITerm Y] connect $feed_net
+    set clock_pin [$inst findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $feed_net
+    $inst setLocation [expr {round(($x + 4.0) * 1000)}] [expr {round($y * 1000)}]
+    lappend gated_nets [$gated getName]
+    lappend gate_feeds $name $feed_name
+    puts "gate $name beside [$tap_inst getName], [llength $xs] sinks"
+}
+
+# The trunk is routed wide and spaced, on the upper clock layers.
+create_ndr -name clock_trunk -spacing $trunk_ndr_spacing -width $trunk_ndr_width
+assign_ndr -ndr clock_trunk -net clock_trunk
+
+# ------------------------------------------------------------------
+# Lane muxes
+# ------------------------------------------------------------------
+
+# In shift each lane mux takes the core clock from a buffer beside the west tap. The
+# buffer chain behind it is lengthened after the trees are built.
+lassign [lindex $taps 0] west_x west_inst
+set shift_tap [new_cell $tap_cell_clock clock_shift_tap [expr {$west_x - 2.0}] $trunk_y]
+set shift_net [new_net clock_shift]
+[$shift_tap findITerm A] connect $trunk_net
+[$shift_tap findITerm Y] connect $shift_net
+set lane_nets {}
+foreach name $lane_muxes {
+    set iterm [pin_of $name B1]
+    $iterm disconnect
+    $iterm connect $shift_net
+    lappend lane_nets [[pin_of $name Y] getNet]
+}
+set lane_net_names {}
+foreach net $lane_nets { lappend lane_net_names [$net getName] }
+
+# ------------------------------------------------------------------
+# Tree builder
+# ------------------------------------------------------------------
+
+detailed_placement
+estimate_parasitics -placement
+
+clock_tree_synthesis \
+    -clk_nets [concat $tap_nets $gated_nets $lane_net_names] \
+    -root_buf $tree_root_buffer \
+    -buf_list $tree_buffers \
+    -sink_clustering_enable \
+    -sink_clustering_size $sink_cluster_size \
+    -sink_clustering_max_diameter $sink_cluster_diameter \
+    -repair_clock_nets
+
+# ------------------------------------------------------------------
+# Macro clocks on register leaves
+# ------------------------------------------------------------------
+
+# Leaf nets of a tree: driven by a clock buffer and loading registers
+proc leaf_nets {root_net_name} {
+    set leaves {}
+    set todo [list [$::block findNet $root_net_name]]
+    while {[llength $todo]} {
+        set net [lindex $todo 0]
+        set todo [lrange $todo 1 end]
+        set has_register 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match BUF* $master] && [string match clkbuf* [$inst getName]]} {
+                lappend todo [[$inst findITerm Y] getNet]
+            } elseif {[$iterm isClocked]} {
+                set has_register 1
+            }
+        }
+        if {$has_register} { lappend leaves $net }
+    }
+    return $leaves
+}
+
+proc driver_location {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [location_um [$iterm getInst]] }
+    }
+    error "net [$net getName] has no driver"
+}
+
+foreach {iterm net_name} $macro_clocks {
+    if {$net_name eq $core_net_name} {
+        set inst [$iterm getInst]
+        lassign [location_um $inst] x y
+        set net_name [lindex [nearest_tap $x] 2]
+        set net_name [$net_name getName]
+    }
+    lassign [location_um [$iterm getInst]] x y
+    set best {}
+    foreach leaf [leaf_nets $net_name] {
+        lassign [driver_location $leaf] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq {} || $distance < [lindex $best 0]} { set best [list $distance $leaf] }
+    }
+    [lindex $best 1] setSigType CLOCK
+    $iterm connect [lindex $best 1]
+    puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [[lindex $best 1] getName]"
+}
+
+write_db $out/cts_tree.odb
+
+# ------------------------------------------------------------------
+# Propagated timing
+# ------------------------------------------------------------------
+
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+estimate_parasitics -placement
+
+# Register and macro clock pins below a net, through the tree's own buffers
+proc sinks_below {net_name} {
+    set pins {}
+    set todo [list [$::block findNet $net_name]]
+    while {[llength $todo]} {
+        set net [lindex $todo 0]
+        set todo [lrange $todo 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[string match clkbuf* [$inst getName]] || [string match clock_delay* [$inst getName]]} {
+                lappend todo [[$inst findITerm Y] getNet]
+            } elseif {[$iterm isClocked] || [[$inst getMaster] isBlock]} {
+                lappend pins [get_pins [$iterm getName]]
+            }
+        }
+    }
+    return $pins
+}
+
+# Mean late arrival at SS, in ps
+proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins { set sum [expr {$sum + [get_property $pin arrival_max_rise]}] }
+    return [expr {$sum / [llength $pins]}]
+}
+
+# ------------------------------------------------------------------
+# Branch balancing
+# ------------------------------------------------------------------
+
+# Every branch is brought to the latest one by delay buffers ahead of its driver: taps ahead of
+# the tap buffer, gated branches ahead of the gate, and the lane branches in shift ahead of the
+# shift buffer. The lane mux passes its shift clock as it passes the lane clock, so the shift
+# arrival of a lane is predicted from its func tree.
+proc branch_means {} {
+    set means {}
+    foreach tap $::tap_nets { dict set means $tap [mean_arrival [sinks_below $tap]] }
+    foreach {gate feed} $::gate_feeds {
+        set gated [get_name [get_nets -of_objects [get_pins $gate/GCLK]]]
+        dict set means $feed [mean_arrival [sinks_below $gated]]
+    }
+    set shift 0.0
+    foreach mux $::lane_muxes {
+        set lane_net [get_name [get_nets -of_objects [get_pins $mux/Y]]]
+        set tree [expr {[mean_arrival [sinks_below $lane_net]] - [get_property [get_pins $mux/A1] arrival_max_rise]}]
+        set shift [expr {max($shift, [get_property [get_pins $mux/B1] arrival_max_rise] + $tree)}]
+    }
+    dict set means clock_shift $shift
+    return $means
+}
+
+set report [open $out/cts_balance.rpt w]
+set target [tcl::mathfunc::max {*}[dict values [branch_means]]]
+puts $report [format "target %.1f ps" $target]
+for {set round 0} {$round < $balance_rounds} {incr round} {
+    set added 0
+    dict for {branch mean} [branch_means] {
+        puts $report [format "round %2d  %-32s %7.1f ps" $round $branch $mean]
+        if {$target - $mean < $balance_step_ps} continue
+        set driver [get_name [get_cells -of_objects [get_pins -of_objects [get_nets $branch] -filter "direction==output"]]]
+        lassign [location_um [$block findInst $driver]] x y
+        insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $driver/A] \
+            -location [list $x $y] -buffer_name clock_delay_${branch}_$round
+        incr added
+    }
+    if {!$added} break
+    detailed_placement
+    estimate_parasitics -placement
+}
+close $report
+
+write_db $out/cts_balanced.odb
+
+# ------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -repair_tns 100 -setup_margin $setup_margin_ps
+
+# scan_en is freed for hold repair, so that the shift paths are repaired along with the
+# functional ones. Setup is repaired before, with scan_en held, because a shift path timed
+# at the functional period is not a real path.
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin_ps
+set_case_analysis 0 [get_ports scan_en]
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------
+
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -digits 1 -corner SS > $out/cts_paths.rpt
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -digits 1 -corner FF > $out/cts_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/cts_drv.rpt
+
+set means [branch_means]
+set report [open $out/cts.rpt w]
+puts $report [format "wns_ps          %.1f" [sta::worst_slack -max]]
+puts $report [format "tns_ps          %.1f" [sta::total_negative_slack -max]]
+puts $report [format "hold_ps         %.1f" [sta::worst_slack -min]]
+dict for {branch mean} $means { puts $report [format "%-15s %.1f" $branch $mean] }
+close $report
+report_design_area
+
+write_db $out/cts.odb
