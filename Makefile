@@ -145,6 +145,45 @@ $(BUILD)/route.odb: $(BUILD)/route.stamp
 	$(call openroad_stage,route)
 	@cat $(BUILD)/route.rpt
 
+# ------------------------------------------------------------------
+# Fill, GDS and feed points
+# ------------------------------------------------------------------
+
+.PHONY: final gds power-sources
+
+final: $(BUILD)/final.odb
+gds:   $(BUILD)/final.gds
+
+PYTHON_EXE ?= python3
+
+$(BUILD)/final.stamp: $(BUILD)/route.odb FORCE
+	$(call stamp,final,$< flow/final.tcl,$(call settings_hash,$(KIT)|Fill and GDS))
+
+$(BUILD)/final.odb: $(BUILD)/final.stamp
+	$(call openroad_stage,final)
+
+$(BUILD)/final.def: $(BUILD)/final.odb
+
+$(BUILD)/gds.stamp: $(BUILD)/final.def FORCE
+	$(call stamp,gds,$< flow/gds.py,$(call settings_hash,$(KIT)|Power grid|Fill and GDS))
+
+# KLayout's Python module is the one of PYTHON_EXE.
+$(BUILD)/final.gds: $(BUILD)/gds.stamp
+	@echo "== gds"
+	@/usr/bin/time -f "gds %e s" -o $(BUILD)/gds.time \
+	    $(PYTHON_EXE) flow/gds.py $(BUILD)/final.def $@ > $(BUILD)/gds.log 2>&1 \
+	    || { grep "^gds:" $(BUILD)/gds.log; exit 1; }
+	@grep "^gds:" $(BUILD)/gds.log
+	@cat $(BUILD)/gds.time
+
+# Sign-off feed points at the chip's M9 straps. The copy in signoff/ is committed, and the
+# sign-off run holds it equal to the one built here.
+$(BUILD)/$(DESIGN).power.toml: $(BUILD)/final.odb signoff/power_sources.py
+	openroad -python -exit -no_init -threads 1 signoff/power_sources.py $< $@
+
+power-sources: $(BUILD)/$(DESIGN).power.toml
+	cp $< signoff/$(DESIGN).power.toml
+
 times:
 	@cat $(wildcard $(foreach stage,synth scan floorplan pdn global_place stitch place cts global_route route final gds,$(BUILD)/$(stage).time))
 

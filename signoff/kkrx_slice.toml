@@ -2,7 +2,7 @@
 # kkrx_slice.toml : sign-off configuration of the receiver slice
 # ------------------------------------------------------------------
 
-include  = "signoff/kkrx_slice.limits.toml"
+include  = ["signoff/kkrx_slice.limits.toml", "signoff/kkrx_slice.power.toml"]
 design   = "design.json"
 patience = 4
 
@@ -10,6 +10,11 @@ patience = 4
 synth = "build/kkrx_slice/synth.v"
 odb   = "build/kkrx_slice/final.odb"
 gds   = "build/kkrx_slice/final.gds"
+
+# The feed points are generated from the final database by make power-sources.
+[[rebuilt]]
+committed = "signoff/kkrx_slice.power.toml"
+built     = "build/kkrx_slice/kkrx_slice.power.toml"
 
 # ------------------------------------------------------------------
 # Modes
