@@ -24,7 +24,7 @@ SETTINGS := flow/settings.tcl
 LOAD     := flow/load.tcl constraints/func.sdc constraints/common.tcl
 
 .DELETE_ON_ERROR:
-.PHONY: synth scan floorplan pdn global_place stitch place cts global_route route times check-floorplan ci-flow early
+.PHONY: synth scan floorplan pdn global_place stitch place cts global_route route eco times check-floorplan ci-flow early
 .PHONY: ci ci-function ci-layout ir-estimate clean-flow FORCE
 
 synth:        $(BUILD)/synth.v
@@ -37,6 +37,7 @@ place:        $(BUILD)/place.odb
 cts:          $(BUILD)/cts.odb
 global_route: $(BUILD)/grt.odb
 route:        $(BUILD)/route.odb
+eco:          $(BUILD)/eco.odb
 
 # ------------------------------------------------------------------
 # Content stamps
@@ -156,7 +157,14 @@ gds:   $(BUILD)/final.gds
 
 PYTHON_EXE ?= python3
 
-$(BUILD)/final.stamp: $(BUILD)/route.odb FORCE
+$(BUILD)/eco.stamp: $(BUILD)/route.odb FORCE
+	$(call stamp,eco,$< flow/eco.tcl $(LOAD),$(call settings_hash,$(KIT)|Placement|Clock tree|Routing))
+
+$(BUILD)/eco.odb: $(BUILD)/eco.stamp
+	$(call openroad_stage,eco)
+	@cat $(BUILD)/eco.rpt
+
+$(BUILD)/final.stamp: $(BUILD)/eco.odb FORCE
 	$(call stamp,final,$< flow/final.tcl,$(call settings_hash,$(KIT)|Fill and GDS))
 
 $(BUILD)/final.odb: $(BUILD)/final.stamp
@@ -185,7 +193,7 @@ power-sources: $(BUILD)/$(DESIGN).power.toml
 	cp $< signoff/$(DESIGN).power.toml
 
 times:
-	@cat $(wildcard $(foreach stage,synth scan floorplan pdn global_place stitch place cts global_route route final gds,$(BUILD)/$(stage).time))
+	@cat $(wildcard $(foreach stage,synth scan floorplan pdn global_place stitch place cts global_route route eco final gds,$(BUILD)/$(stage).time))
 
 # ------------------------------------------------------------------
 # Checks
@@ -287,3 +295,27 @@ ir-estimate: $(BUILD)/place.odb
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# ------------------------------------------------------------------
+# Own checks and the whole sign-off
+# ------------------------------------------------------------------
+
+include checks/checks.mk
+
+FINAL_NETLIST := $(CHECKS)/$(DESIGN)_final.v
+
+# Every result from the sources to GDS, the whole sign-off, then the project's own checks on the
+# final database. The sign-off verdict and each check are printed; the target fails if any fails.
+.PHONY: signoff
+
+signoff: $(BUILD)/final.gds power-sources
+	@mkdir -p build/signoff
+	@status=0; \
+	$(SIGNOFF) > build/signoff/$(DESIGN).log 2>&1 || status=1; \
+	tail -n 1 build/signoff/$(DESIGN).log; \
+	$(MAKE) --no-print-directory check-own CHECK_ODB=$(BUILD)/final.odb || status=1; \
+	$(MAKE) --no-print-directory check-scan CHECK_ODB=$(BUILD)/final.odb \
+	    PLACED_NETLIST=$(FINAL_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory check-fourstate CHECK_ODB=$(BUILD)/final.odb \
+	    PLACED_NETLIST=$(FINAL_NETLIST) NETLIST=$(FINAL_NETLIST) || status=1; \
+	test $$status -eq 0

@@ -31,10 +31,15 @@ runs with 8 threads.
    global_place    global_place.tcl    constraint check, timing-driven placement       global_place.odb
    stitch          stitch.tcl          eight scan chains by location                   stitch.odb
    place           place.tcl           repair, legalization, placed timing, picture    place.odb
+   cts             cts.tcl             trunk, taps, trees, balancing, repair           cts.odb
+   global_route    global_route.tcl    global routing, repair on routed parasitics     grt.odb
+   route           route.tcl           detailed routing                                route.odb
+   final           final.tcl           filler, final database and DEF, picture         final.odb
+   gds             gds.py              GDS stream and merge with the cell layouts      final.gds
    ==============  ==================  ==============================================  ==================
 
 Four more targets serve checking. ``make ci-flow`` runs the stages through global placement and
-stitching, then the floorplan check of section 8. It fails on an unconstrained endpoint, a register
+stitching, then the floorplan check of section 10. It fails on an unconstrained endpoint, a register
 with more than one clock, a constraint that matches no object, an unconnected supply or a macro off
 its place. ``make check-floorplan`` runs the floorplan check on the placed database, ``make early``
 runs the early sign-off on it, and ``make ir-estimate`` runs the drop estimate of section 5.
@@ -347,15 +352,103 @@ scan flop drives a long wire, and detailed placement legalizes the cells. Timing
 with the derates and the uncertainty of section 2, with ideal clocks. Hold repair is left to the stage
 after the clock tree.
 
-7. Results
+7. Clock trees
+==============
+
+7.1 Core trunk and taps
+-----------------------
+
+The core clock mux sits beside the core_clk and scan_clk pins, and a BUFx16f root buffer below it
+drives the trunk. The trunk runs east-west along the middle of the core to four tap buffers
+(BUFx16f, SLVT). The core sinks are sorted by x and cut into four groups of equal count, and each tap
+sits at the median x of its group and takes all of it. The west quarter of the core holds few core
+registers, so the taps are not evenly spaced.
+
+.. table:: Taps of run 12
+
+   ===  ======  ======
+   Tap  x (um)  Sinks
+   ===  ======  ======
+   0    64.9    2,688
+   1    131.3   2,689
+   2    227.2   2,688
+   3    303.4   2,689
+   ===  ======  ======
+
+The trunk net carries a non-default rule of double width and double spacing on M4 to M7. The
+clock muxes and gates are instantiated as RVT cells in the RTL and are swapped to LVT, and the two
+gates to ICGx4, because each drives the root of a tree of up to 1,224 sinks. Each gate takes the tap
+nearest the median x of its sinks and is placed beside it, but is fed by a buffer of its own from
+the trunk. Hung on the tap net itself, the gate became a leaf of the tap's tree and its sinks landed
+about 80 ps after every other register.
+
+In shift each lane mux takes its clock from a buffer beside the west tap. The tree builder is given
+the four tap nets, the two gated nets and the three lane mux outputs, and builds below each of them
+with sink clusters of 20 and 30 um. The SRAM clock pins are taken off their nets before the tree is
+built and afterwards joined to the nearest leaf net of the tree that clocked them, so that a macro is
+clocked with the registers around it and not from a tree of its own.
+
+7.2 Branch balancing
+--------------------
+
+After the tree is built, the mean SS arrival of the sinks below each branch is compared with the
+latest branch, and every branch that is more than 14 ps early gets a BUFx2 ahead of its driver, up
+to eight rounds. The branches are the four taps, the two gate feeds, and the shift clock of the lanes.
+A lane mux passes its shift clock as it passes its lane clock, so the shift arrival of the lane
+registers is predicted from the func arrival at the mux's shift input plus the func latency of the
+lane tree below the mux.
+
+.. table:: Mean arrival of each branch at SS, run 12
+
+   ============================  ===============  ==============
+   Branch                        Before (ps)      After (ps)
+   ============================  ===============  ==============
+   tap 0                         276.6            327.5
+   tap 1                         258.1            334.0
+   tap 2                         282.3            322.8
+   tap 3                         302.9            320.9
+   Stokes estimator gate         333.9            325.4
+   capture gate                  298.6            331.9
+   lane shift clock (predicted)  294.0            326.2
+   ============================  ===============  ==============
+
+The figures are estimates with every clock wire on M5. The trunk is routed on M6 and M7 at double
+width, whose resistance per um is a third of the estimate's, so routed insertion is lower. The
+insertion and skew of every domain, per tap and per gate, at SS and FF, are measured on the final
+database by the project's clock check, which the verification plan describes.
+
+7.3 Timing repair
+-----------------
+
+The SDC is read again with clock_tree_built set, so clocks are propagated and the east ports count
+from the mean arrival. Both corners are loaded: setup is repaired at SS with scan_en held at 0, and
+hold at SS and FF with scan_en free, so that the shift paths get hold repair along with the
+functional ones. A shift path timed at the functional period is not a real path, so setup repair
+runs before scan_en is freed. In run 12 setup repair inserted 408 buffers and resized 720 cells, and
+hold repair inserted 3,285 buffers (1.3% of the area), most of them on the data inputs of the
+SRAMs, which need 50 ps of hold.
+
+8. Routing, fill and GDS
+========================
+
+Global routing uses M2 to M7 for signals, with the M1 pins reached by the detailed router, and M4 to
+M7 for clocks, with 25% of every layer's capacity held back. After global routing, slew and
+capacitance, setup and hold are repaired again on the routed parasitics, incrementally, and the
+cells are legalized. Detailed routing then runs up to 64 iterations. The final stage fills the rows
+with filler cells of all three flavours and writes final.odb and final.def. flow/gds.py streams the
+DEF with KLayout and merges the kit's cell GDS. The kit has no layout for any of its SRAM macros, so
+all six are empty cells in the GDS, and gds.py stops on any other empty cell, on a via that does not
+resolve, and on a cut layer without shapes.
+
+9. Results
 ==========
 
 The figures of every run, and a record of each run that decided something, are kept in runs/
 (runs.rst). The outline and macro figures of section 4 are those of runs 07 and 08, which share one
 netlist.
 
-8. Floorplan check
-==================
+10. Floorplan check
+===================
 
 checks/floorplan_check.tcl holds the placed database and flow/settings.tcl to the targets of the
 plan, which it carries itself. It reads the database named by CHECK_ODB, fails when a file cannot be

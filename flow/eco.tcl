@@ -1,0 +1,144 @@
+# ------------------------------------------------------------------
+# eco.tcl : macro clock drivers and timing repair on the routed design
+# ------------------------------------------------------------------
+
+source flow/settings.tcl
+
+# The stage reads the routed database. A trial on grt.odb skips the detailed routing.
+set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "route"}]
+set checkpoint $::env(BUILD_DIR)/$eco_input.odb
+set corners {SS FF}
+set ::clock_tree_built 1
+source flow/load.tcl
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+# ------------------------------------------------------------------
+# Macro clock drivers
+# ------------------------------------------------------------------
+
+# Pins and places of every net, so that a net whose pins change loses its wires.
+proc net_shapes {} {
+    set shapes {}
+    foreach net [$::block getNets] {
+        if {[$net isSpecial]} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins [$iterm getName] [$inst getLocation] [[$inst getMaster] getName]
+        }
+        dict set shapes [$net getName] $pins
+    }
+    return $shapes
+}
+set before [net_shapes]
+
+# Nets whose pins changed or moved lose their wires, so the router makes them again.
+proc unroute_changed {before} {
+    set count 0
+    dict for {name pins} [net_shapes] {
+        if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+        set wire [[$::block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr count
+        }
+    }
+    puts "eco: $count nets to route again"
+}
+
+proc masters {} {
+    set found {}
+    foreach inst [$::block getInsts] { dict set found [$inst getName] [[$inst getMaster] getName] }
+    return $found
+}
+
+# Cells that kept their name and master are locked while the new and resized ones are legalized.
+proc legalize_changed {old} {
+    set locked {}
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        if {[dict exists $old $name] && [dict get $old $name] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+}
+
+# A macro clock pin loads 25 fF. Hung on a register leaf with others, it arrived up to 130 ps
+# after the registers. Each pin now gets a driver of its own on the net above its leaf buffer,
+# so it arrives one buffer below that net, as the registers of the leaf do.
+set macro_clock_cell   BUFx8_ASAP7_75t_SL
+set macro_clock_offset 2000
+
+set old_masters [masters]
+global_route -start_incremental
+
+set drivers 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] ni {clk wclk rclk}} continue
+        set leaf [$iterm getNet]
+        set leaf_buffer [[$leaf getFirstOutput] getInst]
+        set parent [[$leaf_buffer findITerm A] getNet]
+        set name clock_macro_[incr drivers]
+        set driver [odb::dbInst_create $block [$db findMaster $macro_clock_cell] $name]
+        set pin_box [$iterm getBBox]
+        $driver setLocation [expr {[$pin_box xMin] - $macro_clock_offset}] [$pin_box yMin]
+        $driver setPlacementStatus PLACED
+        set net [odb::dbNet_create $block $name]
+        $net setSigType CLOCK
+        [$driver findITerm A] connect $parent
+        [$driver findITerm Y] connect $net
+        $iterm disconnect
+        $iterm connect $net
+        puts "eco: [$inst getName]/[[$iterm getMTerm] getName] from [$parent getName]"
+    }
+}
+global_connect
+
+legalize_changed $old_masters
+unroute_changed $before
+global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt
+
+# ------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+set old_masters [masters]
+global_route -start_incremental
+repair_timing -setup -repair_tns 100 -setup_margin $setup_margin_ps
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin_ps
+set_case_analysis 0 [get_ports scan_en]
+legalize_changed $old_masters
+unroute_changed $before
+global_route -end_incremental -congestion_report_file $out/eco_congestion_repair.rpt
+check_placement -verbose
+
+
+estimate_parasitics -global_routing
+set report [open $out/eco.rpt w]
+puts $report [format "macro_drivers   %d" $drivers]
+puts $report [format "wns_ps          %.1f" [sta::worst_slack -max]]
+puts $report [format "tns_ps          %.1f" [sta::total_negative_slack -max]]
+puts $report [format "hold_ps         %.1f" [sta::worst_slack -min]]
+close $report
+
+# ------------------------------------------------------------------
+# Detailed routing of the changed nets
+# ------------------------------------------------------------------
+
+if {$eco_input eq "route"} {
+    detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter $drt_end_iteration -verbose 1
+}
+write_db $out/eco.odb
