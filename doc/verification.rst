@@ -440,3 +440,144 @@ they count as survivors.
    ====================================  =================================================================
 
 The gate-level runs of the signoff command were not made.
+
+5. Own checks
+=============
+
+The signoff command does not measure the clock budgets of each domain, the Gray pointer buses, the
+LMS loop latency or the share of SLVT cells. Four scripts in checks/ measure them, and the make
+fragment checks/checks.mk runs them. Each script writes a report with aligned columns that ends in
+one verdict line, and exits with an error on a miss. It also exits with an error whenever it cannot
+run, for example on a missing database, a sink without a rising clock arrival, a bus that is not
+found or a figure that cannot be read. Every verdict line names the pending key of its check.
+
+5.1 Targets
+-----------
+
+The targets, their limits and their pending keys are listed below. The database checks read
+CHECK_ODB, which is the final database unless it is given on the command line or in the
+environment, and write their reports into CHECK_OUT (build/kkrx_slice/checks by default). Every
+OpenROAD session runs on two threads, pinned to the cores that CHECK_CPUS names.
+
+.. table:: Own checks
+
+   ===============  ================  ==================================================  =============
+   Target           Script            Fails when                                          Pending key
+   ===============  ================  ==================================================  =============
+   check-clocks     clock_report.tcl  a domain has more than 350 ps of insertion delay    clock_budget
+                                      or 80 ps of skew at SS, in func or in shift
+   check-gray       gray_report.tcl   a Gray pointer bus has more than 600 ps of delay    gray_pointers
+                                      or 200 ps of spread, at SS or at FF
+   check-latency    latency.sh        D is above 16 cycles in either error mode           loop_latency
+   check-area       area_report.tcl   more than 32% of the logic instances are SLVT       slvt_share
+   ===============  ================  ==================================================  =============
+
+make check-own runs all four. A check that fails while its key stands in signoff/pending is
+reported as open. A key that stands there while its check passes fails the target, because its row
+must then be removed.
+
+5.2 Clock insertion and skew
+----------------------------
+
+One OpenROAD session is run for each mode and corner. It reads the Liberty of that corner and the
+SDC of the mode with clock_tree_built set, so every clock is propagated. Parasitics are estimated
+from the placement with the clock wires on M5, and a routed database is extracted instead. The
+latency of a sink is the arrival of the rising clock edge at a register, latch or macro clock pin,
+with the late derate, counted from the clock port. The insertion delay of a domain is its largest
+latency, and its skew is its largest latency less its smallest. The limits are judged at SS, and
+the FF reports give the figures only. Every report also states whether the budget of the clocking
+plan (330 ps and 60 ps) is met.
+
+The report groups the sinks by tap and by clock gate, and lists the three earliest and the three
+latest sinks of each domain. The taps are the drivers of the nets that the clock tree stage names
+clock_tap*, clock_*_feed and clock_shift. A tree without such nets, such as a lane tree, is followed
+from its port to the first buffer level that splits, and those buffers are taken as its taps. The
+clock gates are the ICG instances, found by their master.
+
+In shift the session leaves scan_en free. With scan_en held at 1 the timer disables the rising arc
+of every ICG, because the kit's ICG Liberty carries the rising delay only in its arc without a
+condition, and the 1,380 gated registers then have no rising clock edge. scan_en reaches no clock
+pin except the SE pin of the ICGs, so the figures are still those of the tree in shift.
+
+5.3 Gray pointer buses
+----------------------
+
+The six buses are found by name, as the first stages (stage1) of u_laneN.u_sync_write_pointer and
+u_laneN.u_sync_read_pointer, and are timed in func at SS and at FF. The start point behind each
+first-stage D pin must be exactly one register. The delay of a bit is the arrival of its path at the
+D pin less the arrival of the launching edge at the source clock pin, so clock latency drops out. It
+is taken on the late path and on the early path, and the early path is found as unconstrained
+because hold between the lane clocks and core_clk is a false path. The delay of a bus is the largest
+late delay of its bits. Its spread is that delay less the smallest early delay of its bits, which
+includes the derates and the difference between rise and fall.
+
+5.4 Loop latency and area
+-------------------------
+
+latency.sh builds the directed simulation tests/unit/loop/latency_tb.sv with Verilator and reads
+the figure that it prints for each error mode. A missing figure, one that cannot be read, or -1,
+which means that the taps in use never changed, fails the check. D belongs to the RTL, so this
+check reads no database.
+
+area_report.tcl counts as logic instances the standard cells other than taps, filler and decap. The
+SLVT share is the number of SLVT logic instances over all logic instances. Utilization is the area
+of the logic cells, taps and macros over the core area. It is reported without a limit, because the
+floorplan check holds the start of the floorplan to the planned 52%.
+
+5.5 Bad inputs
+--------------
+
+Each check was seen to fail on bad inputs, which the targets below keep. Such a target passes only
+when its check fails on every one of its cases.
+
+.. table:: Bad inputs of the own checks
+
+   ==================  ====================================================================
+   Target              Cases
+   ==================  ====================================================================
+   check-clocks-bad    a database that does not exist, and limits of 1 ps on CHECK_ODB
+   check-gray-bad      a database that does not exist, and limits of 1 ps on CHECK_ODB
+   check-latency-bad   logs in tests/cases with a missing figure, an unreadable figure, a
+                       figure of -1 and one of 17 cycles, and a fresh run with a limit of 10
+   check-area-bad      a database that does not exist, and a limit of 1% on CHECK_ODB
+   ==================  ====================================================================
+
+All four targets passed on both databases of section 5.6. On the clock tree database the Gray
+check and the area check pass with their own limits, so their failures under the lowered limits
+show that the limits are applied.
+
+5.6 Results
+-----------
+
+The checks were run with make check-own on two databases of the same flow, built from commit
+0ed9417 with the clock tree stage before its commit. The first is the placed database, and the
+second is the clock tree database made from it. The placed database has no clock tree, so each
+clock net drives all its sinks from its clock mux, and its clock and Gray figures show only that
+the checks run. The figures are listed below, at SS with FF in parentheses.
+
+.. table:: Figures of the own checks
+
+   ==============================================  =====================  =====================
+   Figure                                          Placed                 Clock tree
+   ==============================================  =====================  =====================
+   core_clk insertion delay in func (ps)           45,349.2 (17,679.9)    460.7 (348.2)
+   core_clk skew in func (ps)                      25,329.3 (10,735.7)    149.6 (139.1)
+   largest lane clock insertion delay (ps)         1,520.9 (777.1)        143.7 (89.3)
+   largest lane clock skew (ps)                    366.8 (414.4)          8.7 (7.5)
+   scan_clk insertion delay in shift (ps)          45,366.5 (19,302.7)    485.7 (361.6)
+   scan_clk skew in shift (ps)                     25,329.3 (12,346.7)    149.6 (139.1)
+   largest Gray bus delay (ps)                     4,213.9 (879.3)        127.7 (67.5)
+   largest Gray bus spread (ps)                    1,172.2 (322.0)        53.2 (28.8)
+   loop latency D in both error modes (cycles)     15                     15
+   SLVT share of logic instances                   11.8%                  12.5%
+   utilization                                     52.5%                  54.1%
+   checks that fail                                clocks, Gray           clocks
+   ==============================================  =====================  =====================
+
+On the clock tree database every core_clk sink later than 343.0 ps is a macro clock pin. The
+capture macros are reached at 436.0 to 460.7 ps and the read clocks of the history macros at
+362.4 and 381.3 ps, while the registers lie between 311.2 and 343.0 ps. The four taps have mean
+latencies of 320.9 to 334.0 ps. The lane trees reach their registers at 123 to 144 ps, above the
+100 ps that the clocking plan allows a lane tree. The clock_budget key is not in signoff/pending,
+so make check-own fails on this database. No routed database existed yet, so the extraction path
+of the clock and Gray checks has not been run.
