@@ -33,7 +33,8 @@ runs with 8 threads.
    place           place.tcl           repair, legalization, placed timing, picture    place.odb
    cts             cts.tcl             trunk, taps, trees, balancing, repair           cts.odb
    global_route    global_route.tcl    global routing, repair on routed parasitics     grt.odb
-   route           route.tcl           detailed routing                                route.odb
+   route           route.tcl           macro track phase, detailed routing             route.odb
+   eco             eco.tcl             scan order, macro clocks, repair, reroute       eco.odb
    final           final.tcl           filler, final database and DEF, picture         final.odb
    gds             gds.py              GDS stream and merge with the cell layouts      final.gds
    ==============  ==================  ==============================================  ==================
@@ -46,6 +47,9 @@ runs the early sign-off on it, and ``make ir-estimate`` runs the drop estimate o
 ``make times`` prints the run time of every stage. HILBERT_TAPS is passed from make to synthesis
 (default 24). ``make ci`` runs the sign-off function checks and the layout side (``ci-flow``, then
 the early sign-off of the stitched database) side by side, each with its own log in build/ci/.
+``make signoff`` builds every stage from the sources to the GDS, writes the sign-off feed points,
+runs the whole sign-off, and then the own checks on the final database (clocks, Gray buses, loop
+latency, SLVT share, scan shift and four-state simulation). It runs outside CI.
 
 2. Clocks and constraints
 =========================
@@ -434,11 +438,28 @@ SRAMs, which need 50 ps of hold.
 Global routing uses M2 to M7 for signals, with the M1 pins reached by the detailed router, and M4 to
 M7 for clocks, with 25% of every layer's capacity held back. After global routing, slew and
 capacitance, setup and hold are repaired again on the routed parasitics, incrementally, and the
-cells are legalized. Detailed routing then runs up to 64 iterations. The final stage fills the rows
-with filler cells of all three flavours and writes final.odb and final.def. flow/gds.py streams the
-DEF with KLayout and merges the kit's cell GDS. The kit has no layout for any of its SRAM macros, so
-all six are empty cells in the GDS, and gds.py stops on any other empty cell, on a via that does not
-resolve, and on a cut layer without shapes.
+cells are legalized.
+
+Before detailed routing every macro is moved east by less than one M5 pitch, so that its west edge,
+which holds all its pins on M4, lies 6 nm east of an M5 track. The first detailed route of run 12
+could not reach three pins of the tap store, whose edge lay 42 nm past a track, while a history
+macro with 6 nm routed. The macro supply pins are long M4 stripes, so the grid's vias stay on them.
+The floorplan script should place the macros on this phase to begin with. Detailed routing then runs
+up to 64 iterations.
+
+The ECO stage works on the routed database. It renames every cell that carries the name of a net,
+since a written netlist cannot hold both, and the tree stage gave its tap and feed buffers the names
+of their nets. Where a scan chain leaves its clock tree right after the first stage of a synchronizer,
+into a lockup latch, the last other flop before that first stage moves behind it, because a first
+stage may feed only its second stage and flops of its own clock. Every macro clock pin gets a BUFx8
+of its own on the net above its register leaf, because three capture macros on one leaf arrived
+130 ps after the registers. Setup and hold are repaired, only new and resized cells are legalized,
+the nets whose pins changed lose their wires, and detailed routing runs again.
+
+The final stage fills the rows with filler cells of all three flavours and writes final.odb and
+final.def. flow/gds.py streams the DEF with KLayout and merges the kit's cell GDS. The kit has no
+layout for any of its SRAM macros, so all six are empty cells in the GDS, and gds.py stops on any
+other empty cell, on a via that does not resolve, and on a cut layer without shapes.
 
 9. Results
 ==========
