@@ -66,7 +66,7 @@ endef
 define openroad_stage
 	@echo "== $(1)"
 	@/usr/bin/time -f "$(1) %e s" -o $(BUILD)/$(1).time \
-	    $(OPENROAD) -log $(BUILD)/$(1).log flow/$(1).tcl > /dev/null
+	    $(OPENROAD) -log $(BUILD)/$(1).log flow/$(1).tcl > $(BUILD)/$(1).out
 	@cat $(BUILD)/$(1).time
 endef
 

@@ -121,3 +121,25 @@ register. A stage holds half a product, one table, or one adder of up to 24 bits
 The LMS loop latency D, from the cycle in which a symbol's w enters the MIMO input register to the
 first cycle in which the multipliers use taps that include its gradient, must be 16 cycles or less in
 both error modes. Its stages are given in the LMS loop specification.
+
+6. RTL freeze
+=============
+
+The RTL is frozen at commit 9d35cba, whose rtl/ folder is the one that run 12 implements. Its
+figures, from synthesis and the floorplan of run 12, fix the outline as listed below.
+
+.. table:: Frozen size and outline (run 12)
+
+   ===================================  ===================
+   Figure                               Value
+   ===================================  ===================
+   cells after synthesis                119,872
+   cell area of the scan netlist        16,087 um2
+   macro area (six macros)              1,883 um2
+   utilization of the core at start     52.1%
+   core                                 374.76 x 92.07 um
+   die (1.08 um margin on every side)   376.92 x 94.23 um
+   ===================================  ===================
+
+A later change to the RTL needs a reason from a report, a review finding or a failing test, and keeps
+this outline.
