@@ -139,7 +139,7 @@ $(BUILD)/grt.odb: $(BUILD)/global_route.stamp
 	$(call openroad_stage,global_route)
 	@cat $(BUILD)/grt.rpt
 
-$(BUILD)/route.stamp: $(BUILD)/grt.odb FORCE
+$(BUILD)/route.stamp: $(BUILD)/eco.odb FORCE
 	$(call stamp,route,$< flow/route.tcl $(LOAD),$(call settings_hash,$(KIT)|Routing))
 
 $(BUILD)/route.odb: $(BUILD)/route.stamp
@@ -157,14 +157,14 @@ gds:   $(BUILD)/final.gds
 
 PYTHON_EXE ?= python3
 
-$(BUILD)/eco.stamp: $(BUILD)/route.odb FORCE
+$(BUILD)/eco.stamp: $(BUILD)/grt.odb FORCE
 	$(call stamp,eco,$< flow/eco.tcl $(LOAD),$(call settings_hash,$(KIT)|Placement|Clock tree|Routing))
 
 $(BUILD)/eco.odb: $(BUILD)/eco.stamp
 	$(call openroad_stage,eco)
 	@cat $(BUILD)/eco.rpt
 
-$(BUILD)/final.stamp: $(BUILD)/eco.odb FORCE
+$(BUILD)/final.stamp: $(BUILD)/route.odb FORCE
 	$(call stamp,final,$< flow/final.tcl,$(call settings_hash,$(KIT)|Fill and GDS))
 
 $(BUILD)/final.odb: $(BUILD)/final.stamp

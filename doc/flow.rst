@@ -33,8 +33,8 @@ runs with 8 threads.
    place           place.tcl           repair, legalization, placed timing, picture    place.odb
    cts             cts.tcl             trunk, taps, trees, balancing, repair           cts.odb
    global_route    global_route.tcl    global routing, repair on routed parasitics     grt.odb
+   eco             eco.tcl             names, scan order, macro clocks, repair         eco.odb
    route           route.tcl           macro track phase, detailed routing             route.odb
-   eco             eco.tcl             scan order, macro clocks, repair, reroute       eco.odb
    final           final.tcl           filler, final database and DEF, picture         final.odb
    gds             gds.py              GDS stream and merge with the cell layouts      final.gds
    ==============  ==================  ==============================================  ==================
@@ -440,21 +440,27 @@ M7 for clocks, with 25% of every layer's capacity held back. After global routin
 capacitance, setup and hold are repaired again on the routed parasitics, incrementally, and the
 cells are legalized.
 
-Before detailed routing every macro is moved east by less than one M5 pitch, so that its west edge,
-which holds all its pins on M4, lies 6 nm east of an M5 track. The first detailed route of run 12
-could not reach three pins of the tap store, whose edge lay 42 nm past a track, while a history
-macro with 6 nm routed. The macro supply pins are long M4 stripes, so the grid's vias stay on them.
-The floorplan script should place the macros on this phase to begin with. Detailed routing then runs
-up to 64 iterations.
+The ECO stage then edits the globally routed database. It renames every cell that carries the name
+of a net, since a written netlist cannot hold both, and the tree stage gave its tap and feed buffers
+the names of their nets. Where a scan chain leaves its clock tree right after the first stage of a
+synchronizer, into a lockup latch, the last other flop before that first stage moves behind it,
+because a first stage may feed only its second stage and flops of its own clock. Every macro clock
+pin gets a BUFx8 of its own on the net above its register leaf, because three capture macros on one
+leaf arrived 130 ps after the registers. Setup and hold are repaired again, only new and resized
+cells are legalized, and the changed nets are routed again globally. These edits were first planned
+on the routed database, but one pass of the detailed router over the whole die takes 25 minutes, so
+they are made before it.
 
-The ECO stage works on the routed database. It renames every cell that carries the name of a net,
-since a written netlist cannot hold both, and the tree stage gave its tap and feed buffers the names
-of their nets. Where a scan chain leaves its clock tree right after the first stage of a synchronizer,
-into a lockup latch, the last other flop before that first stage moves behind it, because a first
-stage may feed only its second stage and flops of its own clock. Every macro clock pin gets a BUFx8
-of its own on the net above its register leaf, because three capture macros on one leaf arrived
-130 ps after the registers. Setup and hold are repaired, only new and resized cells are legalized,
-the nets whose pins changed lose their wires, and detailed routing runs again.
+Every macro has its pins as 24 nm M4 stubs on its west edge, and in the floorplan each pin lay
+between two M4 tracks, so the router found 779 pins off its grid. The first detailed route of run 12
+could not reach three pins of the tap store (DRT-0255), and the second lost the connection of a
+macro net after its first iteration (DRT-0206). Before detailed routing each macro is therefore moved
+by less than one pitch, north on the south edge and south on the north edge (24 and 30 nm), until
+its pins lie on M4 tracks, and east until its west edge lies 6 nm past an M5 track. The macro supply
+pins are M4 stripes 96 nm tall, so the grid's vias stay on them. The floorplan script should place
+the macros so in the first place. Detailed routing then runs six iterations. In run 12 the markers
+fell from 36,475 after the first to 45 after the sixth and then stayed near 41, while each further
+pass took about 5 minutes.
 
 The final stage fills the rows with filler cells of all three flavours and writes final.odb and
 final.def. flow/gds.py streams the DEF with KLayout and merges the kit's cell GDS. The kit has no

@@ -1,12 +1,10 @@
 # ------------------------------------------------------------------
-# eco.tcl : macro clock drivers and timing repair on the routed design
+# eco.tcl : names, scan order and macro clocks before routing
 # ------------------------------------------------------------------
 
 source flow/settings.tcl
 
-# The stage reads the routed database. A trial on grt.odb skips the detailed routing.
-set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "route"}]
-set checkpoint $::env(BUILD_DIR)/$eco_input.odb
+set checkpoint $::env(BUILD_DIR)/grt.odb
 set corners {SS FF}
 set ::clock_tree_built 1
 source flow/load.tcl
@@ -23,36 +21,6 @@ foreach inst [$block getInsts] {
 # ------------------------------------------------------------------
 # Macro clock drivers
 # ------------------------------------------------------------------
-
-# Pins and places of every net, so that a net whose pins change loses its wires.
-proc net_shapes {} {
-    set shapes {}
-    foreach net [$::block getNets] {
-        if {[$net isSpecial]} continue
-        set pins {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend pins [$iterm getName] [$inst getLocation] [[$inst getMaster] getName]
-        }
-        dict set shapes [$net getName] $pins
-    }
-    return $shapes
-}
-set before [net_shapes]
-
-# Nets whose pins changed or moved lose their wires, so the router makes them again.
-proc unroute_changed {before} {
-    set count 0
-    dict for {name pins} [net_shapes] {
-        if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-        set wire [[$::block findNet $name] getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr count
-        }
-    }
-    puts "eco: $count nets to route again"
-}
 
 proc masters {} {
     set found {}
@@ -156,7 +124,6 @@ foreach inst [$block getInsts] {
 global_connect
 
 legalize_changed $old_masters
-unroute_changed $before
 global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt
 
 # ------------------------------------------------------------------
@@ -174,10 +141,8 @@ unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin_ps
 set_case_analysis 0 [get_ports scan_en]
 legalize_changed $old_masters
-unroute_changed $before
 global_route -end_incremental -congestion_report_file $out/eco_congestion_repair.rpt
 check_placement -verbose
-
 
 estimate_parasitics -global_routing
 set report [open $out/eco.rpt w]
@@ -188,11 +153,4 @@ puts $report [format "tns_ps          %.1f" [sta::total_negative_slack -max]]
 puts $report [format "hold_ps         %.1f" [sta::worst_slack -min]]
 close $report
 
-# ------------------------------------------------------------------
-# Detailed routing of the changed nets
-# ------------------------------------------------------------------
-
-if {$eco_input eq "route"} {
-    detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter $drt_end_iteration -verbose 1
-}
 write_db $out/eco.odb

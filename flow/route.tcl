@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------
 
 source flow/settings.tcl
-set checkpoint $::env(BUILD_DIR)/grt.odb
+set checkpoint $::env(BUILD_DIR)/eco.odb
 set ::clock_tree_built 1
 source flow/load.tcl
 
@@ -59,10 +59,13 @@ foreach inst [$block getInsts] {
 # Detailed routing
 # ------------------------------------------------------------------
 
-# The guides come with the database's global routes.
+# The guides come with the database's global routes. In run 12 the markers fell from 36,475 to 45
+# in six iterations and then stayed near 41, while each further pass over the die took 5 minutes,
+# so the router stops after six and the markers left are reported.
+set route_iterations 6
 # A router that stops still leaves its wires, which are kept for the search of the cause.
 if {[catch {detailed_route -output_drc $out/route_drc.rpt -output_maze $out/route_maze.log \
-        -droute_end_iter $drt_end_iteration -verbose 1} message]} {
+        -droute_end_iter $route_iterations -verbose 1} message]} {
     write_db $out/route_failed.odb
     error $message
 }
