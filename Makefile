@@ -288,6 +288,11 @@ $(BUILD)/place.png: $(BUILD)/place.odb
 runs/place.png: $(BUILD)/place.png
 	convert $< -resize 1200x -colors 32 PNG8:$@
 
+$(BUILD)/final.png: $(BUILD)/final.odb
+
+runs/layout.png: $(BUILD)/final.png
+	convert $< -resize 1200x -colors 32 PNG8:$@
+
 # Static drop of the placed design at its vectorless power, with the M8 pins as sources
 ir-estimate: $(BUILD)/place.odb
 	$(OPENROAD) -log $(BUILD)/ir_estimate.log flow/ir_estimate.tcl > /dev/null

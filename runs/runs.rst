@@ -7,27 +7,31 @@ Implementation runs
 ===================
 
 Every run of the flow that decided something is listed below, with its record in this folder. The
-RTL is named by the time of day at which synthesis read it, or by its commit. Slack is that of
-placement at SS with ideal clocks, before timing repair up to run 09 and after the setup repair of
-the place stage from run 10 on. Overflow is that of global placement,
-and nothing has been routed yet, so there is no DRC count.
+RTL is named by the time of day at which synthesis read it, or by its commit. Slack is that of the
+last stage reached, at SS with 5% OCV: with ideal clocks at placement (before timing repair up to
+run 09, after the setup repair of the place stage from run 10 on), and with propagated clocks and
+estimated parasitics from the clock tree stage on. Overflow is that of global placement up to
+run 10 and that of global routing from run 11 on. DRC is the count of the detailed router's last
+iteration.
 
 .. table:: Runs
 
-   ===  =======  ====  =============  ========  ========  =========  ========  ==========  =======  =====
-   Run  RTL      Taps  Stage reached  WNS (ps)  TNS (ns)  Hold (ps)  Overflow  Core (um2)  Cells    SLVT
-   ===  =======  ====  =============  ========  ========  =========  ========  ==========  =======  =====
-   01   11:53    16    synth                                                               118,400
-   02   13:12    12    synth                                                               106,875
-   03   12:12    16    global_place                                            31,560      111,889
-   04   12:12    16    place          -214.0    -137.9                         31,560      125,757  7.0%
-   05   12:40    16    place          -231.1    -152.7               0.099     31,369      124,773  7.6%
-   06   13:12    16    place          -246.4    -160.5    29.6       0.099     30,988      119,522  6.4%
-   07   13:53    24    place          -84.5     -0.34     30.5       0.099     34,503      116,910  13.9%
-   08   f409c80  24    place          -38.4     -0.60     29.2       0.099     34,503      116,821  13.9%
-   09   9d35cba  24    place          -63.8     -1.33     30.3       0.099     34,503      117,991  11.8%
-   10   9d35cba  24    place          -3.8      -0.04     30.3       0.099     34,503      118,028  11.8%
-   ===  =======  ====  =============  ========  ========  =========  ========  ==========  =======  =====
+   ===  =======  ====  =============  ========  ========  =========  ========  =====  ==========  =======  =====
+   Run  RTL      Taps  Stage reached  WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC    Core (um2)  Cells    SLVT
+   ===  =======  ====  =============  ========  ========  =========  ========  =====  ==========  =======  =====
+   01   11:53    16    synth                                                                      118,400
+   02   13:12    12    synth                                                                      106,875
+   03   12:12    16    global_place                                                   31,560      111,889
+   04   12:12    16    place          -214.0    -137.9                                31,560      125,757  7.0%
+   05   12:40    16    place          -231.1    -152.7               0.099            31,369      124,773  7.6%
+   06   13:12    16    place          -246.4    -160.5    29.6       0.099            30,988      119,522  6.4%
+   07   13:53    24    place          -84.5     -0.34     30.5       0.099            34,503      116,910  13.9%
+   08   f409c80  24    place          -38.4     -0.60     29.2       0.099            34,503      116,821  13.9%
+   09   9d35cba  24    place          -63.8     -1.33     30.3       0.099            34,503      117,991  11.8%
+   10   9d35cba  24    place          -3.8      -0.04     30.3       0.099            34,503      118,028  11.8%
+   11   9d35cba  24    global_route   -251.9    -0.80     -1.6       0                34,503
+   12   9d35cba  24    gds            41.4      0.00      -14.0      0         43     34,503      124,065  13.6%
+   ===  =======  ====  =============  ========  ========  =========  ========  =====  ==========  =======  =====
 
 The cells are those after synthesis for runs that stop there, and those after placement without
 taps otherwise. Hold was not reported before run 06. The records are:
@@ -41,6 +45,12 @@ taps otherwise. Hold was not reported before run 06. The records are:
 - 07-abc-delay-target.rst: a delay target for ABC, and 24 Hilbert taps
 - 08-commit-f409c80.rst: the timing RTL of commit f409c80, same netlist as run 07
 - 09-setup-repair.rst: the carrier trim, and setup repair at placement (runs 09 and 10)
+- 10-clock-tree-and-routing.rst: scan bands, clock trees, routing, GDS and the whole sign-off (runs
+  11 and 12)
 
-The picture place.png shows the placed design of run 10, with the power grid left out. It is made
-from the place stage's picture by ``make runs/place.png``.
+Run 11 is a trial of the clock tree and global routing stages on the placed database of run 10,
+with the old chain order, and its slack is that of two scan_in paths. Run 12 rebuilt everything;
+its slack is that of the ECO stage on global routing estimates, and the sign-off figures of its
+final database are in its record. The picture place.png shows the placed design of run 10 and
+layout.png the final layout of run 12, both with the power grid left out. They are made from the
+stages' pictures by ``make runs/place.png`` and ``make runs/layout.png``.

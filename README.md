@@ -8,50 +8,68 @@ DP-16QAM symbols of soft values in every cycle of core_clk (1.25 GHz) to the FEC
 the reference model, the testbench, the constraints and the Yosys and OpenROAD flow are all in this
 repository.
 
-![Placed layout of kkrx_slice](runs/place.png)
+![Layout of kkrx_slice](runs/layout.png)
 
 ## Targets and results
 
 The table below compares the requirement's targets with the latest measured figures. Each figure
-names the run (runs/) or check that produced it. The design is **not signed off**: it has been placed,
-but not yet given clock trees or routed, and the slice is implemented flat, so its timing is flat.
+names the run (runs/) or check that produced it. The slice is implemented flat, as one level, so its
+timing is flat. The design is **not signed off**: see Status.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| core_clk at SS, placed, ideal clocks, 5% OCV | WNS -40 ps for the placed trial, 0 ps at sign-off | WNS -3.8 ps, TNS -0.04 ns, 23 endpoints | run 10 (RTL 9d35cba, flow ba828d0) |
+| core_clk at SS, placed, ideal clocks, 5% OCV | WNS -40 ps for the placed trial | WNS -4.2 ps, TNS -42 ps | run 12, place stage (RTL 9d35cba, flow 780ed68) |
+| core_clk at SS after the tree, global route estimate | 0 ps at sign-off | WNS +41.4 ps; hold -14.0 ps in the ECO session | run 12, ECO stage (flow 81ff375) |
+| Routed design | no overflow, no DRC marker | global route 0 overflow (18.8% used); 43 router markers after 7 iterations | run 12 |
+| Clock insertion and skew at SS, core_clk | 350 ps and 80 ps (plan 330 and 60) | 359.4 ps and 47.7 ps, placement estimate after the ECO stage | make check-clocks on run 12's ECO database |
+| Lane trees | under 100 ps (plan) | 123 to 143 ps, skew under 10 ps | same |
+| Gray pointer buses | 600 ps, 200 ps spread, SS and FF | 127.7 ps and 53.2 ps at SS | make check-gray on run 12's tree |
 | Throughput | 2 symbols per cycle | 2.0 | testbench workload run |
-| LMS loop latency D | 16 cycles or less | 15 in both error modes | loop unit bench (tests/unit/loop) |
+| LMS loop latency D | 16 cycles or less | 15 in both error modes | make check-latency |
 | Elastic buffers never empty or full | no event | no event, watermarks 2 to 10 words | testbench occupancy run |
-| Gray pointer bound, source to first stage | 600 ps at SS and FF | bound met at SS after placement; spread and FF not reported yet | run 10 |
-| SLVT share | 32% or less | 11.8% | run 10 |
-| Outline | 4:1, 52% at start | 376.92 x 94.23 um, 52.0% | runs 08 to 10 |
-| Cells after synthesis | 150,000 logic cells (1.5 x 100,000) | 119,872 in all, buffers included | run 09 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | signoff mutants in CI |
+| Coverage | 90% lines and branches | 99.2% and 99.2% | signoff coverage in CI |
+| SLVT share | 32% or less | 13.6% | make check-area on run 12's ECO database |
+| Outline | 4:1, 52% at start | 376.92 x 94.23 um, 52.1% | run 12 |
+| Cells after synthesis | 150,000 (1.5 x 100,000) | 119,872 | run 12 |
 | Noise-free symbol errors | none (model) | Y none; X floor 1.3e-2 in the model at 24 taps | datapath specification, section 4.2 |
 | Rotation tracking | fast rotation | 112 krad/s in the model | LMS loop specification |
-| Clock skew and insertion | 80 ps and 350 ps | not measured yet | no clock tree yet |
-| Static IR drop | 3% per rail | 0.64% VDD, 0.50% VSS, estimate only | run 08, vectorless, before the tree |
-| Signal routing | M1 to M7 | set in the flow, not routed yet | |
+| Static IR drop | 3% per rail, fed at the M9 crossings | not yet recorded | whole sign-off of run 12 |
+| Signal routing | M1 to M7 | M2 to M7 routed, M1 for pins | run 12 |
+| Whole sign-off, func and shift | SIGNOFF PASS | started, verdict not yet recorded | signoff run of run 12 |
 
 ## Status
 
-Done: the specification and review table, the reference model, the full RTL at full size, the
-self-checking testbench (12 runs, all passing on the RTL, coverage 99.2% of lines and 99.1% of
-branches), the constraints of both modes, the flow through placement with scan stitching, the
-floorplan check and CI, and the scan shift simulation, which passes through all eight chains of the
-placed netlist. Open: clock trees, routing, GDS, the Gray-bus report and the whole sign-off run. The
-four-state simulation passes on the RTL but not on the placed netlist, where scan_out and, through a
-lane write pointer, sym_valid stay unknown after reset; it stands in signoff/pending. The testbench catches 23 of the 30 mutants of the
-whole design (26 are needed), which stands in signoff/pending with its reason. The noise-free X
-symbol error floor of the reconstruction at 2 samples per symbol and the supported rotation rate of
-112 krad/s are properties of the design, stated in the datapath and LMS loop specifications and in
-the design review.
+Done: the specification and review table, the reference model, the full RTL at full size (frozen),
+the self-checking testbench (12 runs, all passing on the RTL), the constraints of both modes, and the
+flow from synthesis to GDS: scan stitching in eight balanced chains, clock trees with an own trunk
+and taps, global and detailed routing, fill and GDS, with the layout above from run 12. The own
+checks (clock budget, Gray buses, loop latency, SLVT share, scan shift and four-state simulation)
+run by `make check-own`, `make check-scan` and `make check-fourstate`.
+
+Open: the whole sign-off of run 12 was started on the final database and its verdict is not yet
+recorded here. The core_clk insertion estimate after the ECO stage is 9 ps over the 350 ps limit,
+set by the capture macro clock pins; the detailed router left 43 markers; the lane trees are above
+the 100 ps of the plan; the four-state simulation passes on the RTL but not on the gate netlist,
+where one lane write-pointer bit stays unknown through X-pessimism of its clear and reaches
+sym_valid (signoff/pending). The noise-free X symbol error floor of the reconstruction at 2 samples
+per symbol and the supported rotation rate of 112 krad/s are properties of the design, stated in the
+datapath and LMS loop specifications and in the design review.
+
+## RTL freeze
+
+The RTL is frozen at commit 9d35cba. Synthesis gives 119,872 cells, the scan netlist has 16,087 um2
+of cells and the six macros 1,883 um2, and 52% utilization gives a core of 374.76 x 92.07 um and a
+die of 376.92 x 94.23 um (run 12). A later RTL change needs a reason from a report, a review finding
+or a failing test. The specification (section 6) holds the same figures.
 
 ## Tools
 
 The project needs the machine's sign-off command `signoff`, which judges the design and is
 configured in signoff/kkrx_slice.toml; only its verdict SIGNOFF PASS counts as signed off. It also
-needs Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, GNU make and Python 3 with NumPy,
-and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
+needs Yosys (with read_slang), OpenROAD, KLayout with its Python module (`$PYTHON_EXE`), Verilator,
+Icarus Verilog, GNU make and Python 3 with NumPy, and the ASAP7 platform of OpenROAD-flow-scripts in
+`$FLOW_HOME/platforms/asap7`.
 
 ## Use
 
@@ -61,10 +79,17 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs signoff's function checks (lock, design, bench, coverage, mutants) and, beside them, the flow
 through global placement and scan stitching, the floorplan check, and signoff's early check on the
-stitched database. Other targets: `make synth`, `make place` (each stage keeps its checkpoint in
-build/kkrx_slice/), `make check-floorplan`, `make early`, `make check-fourstate` (RTL, or a gate
-netlist with NETLIST=file) and `make check-scan` (the netlist of the placed database). `python3 model/slice.py` runs the
-reference model, and `python3 model/make_vectors.py` rewrites the testbench vectors.
+stitched database.
+
+`make signoff` runs outside CI. It builds every stage from the sources to the GDS (synth, scan,
+floorplan, pdn, global_place, stitch, place, cts, global_route, eco, route, final, gds), writes the
+sign-off feed points, runs the whole sign-off, and then the project's own checks on the final
+database. Each stage also has a target of its own and keeps its checkpoint in build/kkrx_slice/.
+The own checks are `make check-own` (clock insertion and skew, Gray pointer buses, loop latency,
+SLVT share), `make check-scan` (scan shift simulation of a gate netlist), `make check-fourstate`
+(four-state simulation of the RTL, or of a gate netlist with NETLIST=file) and `make
+check-floorplan`. `python3 model/slice.py` runs the reference model, and
+`python3 model/make_vectors.py` rewrites the testbench vectors.
 
 ## Contents
 
@@ -74,9 +99,9 @@ reference model, and `python3 model/make_vectors.py` rewrites the testbench vect
 | tb/ | testbench, simulation models of the memory macros, vectors |
 | model/ | reference model and channel generator (Python) |
 | constraints/ | SDC of the func and shift modes |
-| flow/ | Yosys and OpenROAD scripts, one per stage |
-| checks/ | the floorplan check, the four-state and scan shift simulations |
-| signoff/ | sign-off configuration, locked limits, pending list |
+| flow/ | Yosys and OpenROAD scripts, one per stage, and the GDS script |
+| checks/ | the project's own checks |
+| signoff/ | sign-off configuration, locked limits, feed points, pending list |
 | doc/ | specification (spec.rst and the documents it lists), design review |
-| runs/ | table and records of the implementation runs |
-| tests/unit/ | unit benches of the RTL against the model |
+| runs/ | table and records of the implementation runs, layout pictures, sign-off figures |
+| tests/ | unit benches of the RTL against the model, and inputs of the own checks |
