@@ -328,7 +328,8 @@ result [expr {$loose == 0}] scan/enable "$loose scan flops with SE unconnected o
 
 # Chains: follow each scan_in port from SI to QN until a scan_out port. Buffers and lockup
 # latches may sit between two flops, and an AND with scan_en before scan_out, so the search
-# passes through up to four of them.
+# passes through up to max_steps of them, since hold repair strings buffers on scan paths.
+set max_steps 24
 proc next_step {net depth} {
     foreach iterm [$net getITerms] {
         if {[[$iterm getMTerm] getName] eq "SI"} {
@@ -339,7 +340,7 @@ proc next_step {net depth} {
     foreach term [$net getBTerms] {
         if {[string match scan_out* [$term getName]]} { return [list port [$term getName] {}] }
     }
-    if {$depth >= 4} { return {} }
+    if {$depth >= $::max_steps} { return {} }
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         if {![$iterm isInputSignal] || ![regexp {^(BUF|DLL|DHL|AND2)} [[$inst getMaster] getName]]} continue

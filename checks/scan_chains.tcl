@@ -19,7 +19,11 @@ set block [ord::get_db_block]
 # Chains
 # ------------------------------------------------------------------
 
-# From a net to the next scan flop or to a scan_out port, through at most four buffers,
+# Hold repair strings buffers on scan paths (more than four in run 12), so the search passes through
+# up to max_steps cells.
+set max_steps 24
+
+# From a net to the next scan flop or to a scan_out port, through buffers,
 # inverters, lockup latches or the AND gates that hold scan_out low in functional mode.
 # Returns the kind, the object, the next net and the inversions.
 proc next_step {net depth} {
@@ -32,7 +36,7 @@ proc next_step {net depth} {
     foreach term [$net getBTerms] {
         if {[string match scan_out* [$term getName]]} { return [list port [$term getName] {} 0] }
     }
-    if {$depth >= 4} { return {} }
+    if {$depth >= $::max_steps} { return {} }
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]

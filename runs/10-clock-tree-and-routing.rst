@@ -97,3 +97,70 @@ All three failing pins were on the tap store's west edge, which lay 42 nm east o
 while the history macro beside it, 6 nm east of a track, routed. The route stage now moves every
 macro east by less than one pitch (12 to 36 nm) so that each edge lies 6 nm past an M5 track. The
 floorplan should place them so in the first place.
+
+The second stopped after its first iteration with DRT-0206 (checkConnectivity). Every macro pin is
+a 24 nm M4 stub, and in the floorplan each lay between two M4 tracks, so the router reported 779
+pins as not on its grid. The route stage now moves each macro by less than one pitch, north on the
+south edge and south on the north edge (24 and 30 nm), until its pins lie on tracks, and east until
+its edge lies 6 nm past an M5 track. The third route then had no off-grid pin, and its markers fell
+from 36,475 to 41 after eight iterations and stayed there, each further pass taking about
+5 minutes. It was stopped, the ECO edits were moved ahead of detailed routing, and the route that
+made the final database ran seven iterations in 59 minutes and left 43 markers. The ECO stage on
+the global route moved five flops behind synchronizer first stages, gave the eight macro clock pins
+their own drivers, and reported WNS +41.4 ps.
+
+Whole sign-off
+==============
+
+``signoff run signoff/kkrx_slice.toml --record`` on the final database of run 12 (commit 1e88bdc,
+29 min 41 s) gave SIGNOFF FAIL, with 22 checks passed and rtl, routing, ir, drc, slack, clocks and
+electrical failed. Every failed item stands in signoff/pending with its figure and cause, and a
+second run with those rows gives the verdict below.
+
+.. table:: Sign-off of run 12, both modes
+
+   ===========  =======================================================================
+   Check        Result
+   ===========  =======================================================================
+   passed       lock, rebuilt, size, structure, bench, placement, design, crossings,
+                grid, coverage, equiv, mutants, lvs, macros, gatesim, parasitics,
+                corners, power (102.3 mW), constrained, exceptions, sdc, goals
+   slack        setup func SS -17.0 ps (11 endpoints); hold func FF -6.7 ps (30);
+                hold shift FF -8.9 ps (43), TT -0.4 ps; shift output core_rst_n to
+                cfg_ready -362 ps at SS
+   clocks       clock-pin slew at TT 70.1 ps against 60 ps at 8 pins
+   electrical   61 pins over the 320 ps slew at SS, 145 at FF; scan_out ports
+                without a port buffer
+   ir           VDD 3.75%, VSS 3.54% at a history macro, against 3%
+   drc          2 markers of M4.AUX.3 and 3 of M4.W.3 near (140.9, 46.1); 48,205
+                markers in 18 rules that stock blocks break too are not judged; the
+                deck ran on 76 of 380 windows
+   routing      43 router markers (M3 and M4 spacing, Rect_Only on M4 and M5)
+   rtl          4,354 of 13,466 register next states not proved; 656 RTL registers
+                merged by synthesis have no partner
+   ===========  =======================================================================
+
+The macros have no layout in the kit, so drc and lvs take them as their LEF pins, and their power
+is only the specification's 4 mW and 3 mW.
+
+Own checks on the final database
+================================
+
+.. table:: Own checks of run 12's final database
+
+   ===============  ===========================================================  =======
+   Check            Figures                                                      Verdict
+   ===============  ===========================================================  =======
+   check-clocks     core_clk at SS 300.0 to 346.4 ps, skew 46.4 ps (plan's       fail
+                    330 ps missed); scan_clk in shift 371.3 ps against 350 ps;
+                    lane trees 116 to 130 ps
+   check-gray       at most 128.7 ps and 53.7 ps of spread at SS (limits 600     pass
+                    and 200 ps), FF within both
+   check-latency    D = 15 in both error modes                                   pass
+   check-area       SLVT on 13.6% of instances                                   pass
+   check-scan       a 1,994-bit pattern through all eight chains (1,737 and      pass
+                    1,738 flops) of the final netlist, after the tracer was
+                    allowed past more than four buffers
+   check-fourstate  2,834 unknown control outputs (lane write-pointer bit,       fail
+                    listed)
+   ===============  ===========================================================  =======

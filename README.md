@@ -19,24 +19,24 @@ timing is flat. The design is **not signed off**: see Status.
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | core_clk at SS, placed, ideal clocks, 5% OCV | WNS -40 ps for the placed trial | WNS -4.2 ps, TNS -42 ps | run 12, place stage (RTL 9d35cba, flow 780ed68) |
-| core_clk at SS after the tree, global route estimate | 0 ps at sign-off | WNS +41.4 ps; hold -14.0 ps in the ECO session | run 12, ECO stage (flow 81ff375) |
-| Routed design | no overflow, no DRC marker | global route 0 overflow (18.8% used); 43 router markers after 7 iterations | run 12 |
-| Clock insertion and skew at SS, core_clk | 350 ps and 80 ps (plan 330 and 60) | 359.4 ps and 47.7 ps, placement estimate after the ECO stage | make check-clocks on run 12's ECO database |
-| Lane trees | under 100 ps (plan) | 123 to 143 ps, skew under 10 ps | same |
-| Gray pointer buses | 600 ps, 200 ps spread, SS and FF | 127.7 ps and 53.2 ps at SS | make check-gray on run 12's tree |
+| Timing at sign-off, func and shift, SS/TT/FF, extracted | no negative slack | setup func SS -17.0 ps (11 endpoints), hold func FF -6.7 ps (30), hold shift FF -8.9 ps (43), shift output core_rst_n to cfg_ready -362 ps | whole sign-off of run 12 |
+| Routed design | no overflow, no DRC marker | global route 0 overflow (18.8% used); 43 router markers after 7 iterations; deck: 5 markers in two M4 rules | run 12, whole sign-off |
+| Clock insertion and skew at SS | 350 ps and 80 ps (plan 330 and 60) | core_clk 346.4 ps and 46.4 ps; scan_clk in shift 371.3 ps and 48.0 ps | make check-clocks on run 12's final database, extracted |
+| Lane trees | under 100 ps (plan) | 116 to 130 ps, skew under 10 ps | same |
+| Gray pointer buses | 600 ps, 200 ps spread, SS and FF | at most 128.7 ps and 53.7 ps at SS | make check-gray on run 12's final database |
 | Throughput | 2 symbols per cycle | 2.0 | testbench workload run |
 | LMS loop latency D | 16 cycles or less | 15 in both error modes | make check-latency |
 | Elastic buffers never empty or full | no event | no event, watermarks 2 to 10 words | testbench occupancy run |
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | signoff mutants in CI |
 | Coverage | 90% lines and branches | 99.2% and 99.2% | signoff coverage in CI |
-| SLVT share | 32% or less | 13.6% | make check-area on run 12's ECO database |
+| SLVT share | 32% or less | 13.6% | make check-area on run 12's final database |
 | Outline | 4:1, 52% at start | 376.92 x 94.23 um, 52.1% | run 12 |
 | Cells after synthesis | 150,000 (1.5 x 100,000) | 119,872 | run 12 |
 | Noise-free symbol errors | none (model) | Y none; X floor 1.3e-2 in the model at 24 taps | datapath specification, section 4.2 |
 | Rotation tracking | fast rotation | 112 krad/s in the model | LMS loop specification |
-| Static IR drop | 3% per rail, fed at the M9 crossings | not yet recorded | whole sign-off of run 12 |
+| Static IR drop | 3% per rail, fed at the M9 crossings | VDD 3.75%, VSS 3.54% at 102.3 mW | whole sign-off of run 12 |
 | Signal routing | M1 to M7 | M2 to M7 routed, M1 for pins | run 12 |
-| Whole sign-off, func and shift | SIGNOFF PASS | started, verdict not yet recorded | signoff run of run 12 |
+| Whole sign-off, func and shift | SIGNOFF PASS | SIGNOFF FAIL, 22 checks passed; failed rtl, routing, ir, drc, slack, clocks, electrical, all listed in signoff/pending | whole sign-off of run 12 (commit 1e88bdc) |
 
 ## Status
 
@@ -47,14 +47,17 @@ and taps, global and detailed routing, fill and GDS, with the layout above from 
 checks (clock budget, Gray buses, loop latency, SLVT share, scan shift and four-state simulation)
 run by `make check-own`, `make check-scan` and `make check-fourstate`.
 
-Open: the whole sign-off of run 12 was started on the final database and its verdict is not yet
-recorded here. The core_clk insertion estimate after the ECO stage is 9 ps over the 350 ps limit,
-set by the capture macro clock pins; the detailed router left 43 markers; the lane trees are above
-the 100 ps of the plan; the four-state simulation passes on the RTL but not on the gate netlist,
+Open: the whole sign-off of run 12 fails in seven checks, each item listed in signoff/pending with
+its figure and cause (runs/10-clock-tree-and-routing.rst). The largest misses are a shift-mode path
+from core_rst_n to cfg_ready (-362 ps), static drop of 3.75% at a history macro, slew on 61 pins at
+SS, 43 router markers, five DRC markers on two M4 rules, and 4,354 register next states that the RTL
+check could not prove because synthesis merged equal registers. Setup and hold miss by 17 ps and
+9 ps, because no timing repair runs after detailed routing. The scan_clk insertion in shift is
+371.3 ps against 350 ps. The four-state simulation passes on the RTL but not on the gate netlist,
 where one lane write-pointer bit stays unknown through X-pessimism of its clear and reaches
-sym_valid (signoff/pending). The noise-free X symbol error floor of the reconstruction at 2 samples
-per symbol and the supported rotation rate of 112 krad/s are properties of the design, stated in the
-datapath and LMS loop specifications and in the design review.
+sym_valid. The noise-free X symbol error floor of the reconstruction at 2 samples per symbol and the
+supported rotation rate of 112 krad/s are properties of the design, stated in the datapath and LMS
+loop specifications and in the design review.
 
 ## RTL freeze
 
