@@ -114,8 +114,13 @@ Whole sign-off
 
 ``signoff run signoff/kkrx_slice.toml --record`` on the final database of run 12 (commit 1e88bdc,
 29 min 41 s) gave SIGNOFF FAIL, with 22 checks passed and rtl, routing, ir, drc, slack, clocks and
-electrical failed. Every failed item stands in signoff/pending with its figure and cause, and a
-second run with those rows gives the verdict below.
+electrical failed. Every failed item stands in signoff/pending with its figure and cause. The
+second run with those rows (commit 280c339, 31 min) gave::
+
+   SIGNOFF OPEN kkrx_slice (not signed off): 23 passed; open: rtl, routing, ir, drc, slack,
+   clocks, electrical; not applicable: frozen, antenna, levels, faults
+
+The record check passed in the second run against the figures that the first wrote.
 
 .. table:: Sign-off of run 12, both modes
 

@@ -36,7 +36,7 @@ timing is flat. The design is **not signed off**: see Status.
 | Rotation tracking | fast rotation | 112 krad/s in the model | LMS loop specification |
 | Static IR drop | 3% per rail, fed at the M9 crossings | VDD 3.75%, VSS 3.54% at 102.3 mW | whole sign-off of run 12 |
 | Signal routing | M1 to M7 | M2 to M7 routed, M1 for pins | run 12 |
-| Whole sign-off, func and shift | SIGNOFF PASS | SIGNOFF FAIL, 22 checks passed; failed rtl, routing, ir, drc, slack, clocks, electrical, all listed in signoff/pending | whole sign-off of run 12 (commit 1e88bdc) |
+| Whole sign-off, func and shift | SIGNOFF PASS | SIGNOFF OPEN, 23 checks passed; open rtl, routing, ir, drc, slack, clocks, electrical, each item listed in signoff/pending | whole sign-off of run 12 (commit 280c339) |
 
 ## Status
 
@@ -47,7 +47,7 @@ and taps, global and detailed routing, fill and GDS, with the layout above from 
 checks (clock budget, Gray buses, loop latency, SLVT share, scan shift and four-state simulation)
 run by `make check-own`, `make check-scan` and `make check-fourstate`.
 
-Open: the whole sign-off of run 12 fails in seven checks, each item listed in signoff/pending with
+Open: the whole sign-off of run 12 is OPEN in seven checks, each item listed in signoff/pending with
 its figure and cause (runs/10-clock-tree-and-routing.rst). The largest misses are a shift-mode path
 from core_rst_n to cfg_ready (-362 ps), static drop of 3.75% at a history macro, slew on 61 pins at
 SS, 43 router markers, five DRC markers on two M4 rules, and 4,354 register next states that the RTL
