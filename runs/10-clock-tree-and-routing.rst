@@ -115,7 +115,7 @@ Whole sign-off
 ``signoff run signoff/kkrx_slice.toml --record`` on the final database of run 12 (commit 1e88bdc,
 29 min 41 s) gave SIGNOFF FAIL, with 22 checks passed and rtl, routing, ir, drc, slack, clocks and
 electrical failed. Every failed item stands in signoff/pending with its figure and cause. The
-second run with those rows (commit 280c339, 31 min) gave::
+second run with those rows (commit 280c339, 27 min) gave::
 
    SIGNOFF OPEN kkrx_slice (not signed off): 23 passed; open: rtl, routing, ir, drc, slack,
    clocks, electrical; not applicable: frozen, antenna, levels, faults
