@@ -45,7 +45,7 @@ eco:          $(BUILD)/eco.odb
 
 # Hash of some sections of the settings, so that a stage reruns only for its own settings
 settings_hash = $(shell awk -v want='$(1)' \
-    'prev ~ /^\# ---/ && /^\# [A-Z]/ { name = substr($$0, 3) } { prev = $$0 } name ~ "^(" want ")$$"' \
+    'prev ~ /^\# ---/ && /^\# [A-Z]/ { name = substr($$0, 3) } { prev = $$0 } name ~ "^(" want ")$$" && !/^\# ---/' \
     $(SETTINGS) | sha256sum | cut -c1-16)
 
 KIT := Design and kit|Macros
@@ -126,11 +126,13 @@ $(BUILD)/place.odb: $(BUILD)/place.stamp
 	@cat $(BUILD)/place.rpt
 
 $(BUILD)/cts.stamp: $(BUILD)/place.odb FORCE
-	$(call stamp,cts,$< flow/cts.tcl $(LOAD),$(call settings_hash,$(KIT)|Placement|Clock tree))
+	$(call stamp,cts,$< flow/cts.tcl flow/shift_hold.tcl $(LOAD) constraints/shift.sdc,$(call settings_hash,$(KIT)|Placement|Clock tree))
 
+# Hold in shift is repaired in a session of its own, which writes the stage's database again.
 $(BUILD)/cts.odb: $(BUILD)/cts.stamp
 	$(call openroad_stage,cts)
-	@cat $(BUILD)/cts.rpt
+	$(call openroad_stage,shift_hold)
+	@cat $(BUILD)/cts.rpt $(BUILD)/shift_hold.rpt
 
 $(BUILD)/global_route.stamp: $(BUILD)/cts.odb FORCE
 	$(call stamp,global_route,$< flow/global_route.tcl $(LOAD),$(call settings_hash,$(KIT)|Placement|Clock tree|Routing))

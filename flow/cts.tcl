@@ -205,6 +205,19 @@ foreach {name feed} $gate_feeds {
 }
 estimate_parasitics -placement
 
+# The tree builder clones the driver of a listed net whose loads lie in groups further apart than
+# its longest wire, and the clone's net gets no tree. In run 13 it so cloned the capture gate, whose
+# clone drove 29 registers alone (60.8 ps of clock-pin slew at TT). A fixed driver is not cloned,
+# so every root driver is locked while the trees are built.
+set tree_roots {}
+foreach net_name [concat $tap_nets $gated_nets $lane_net_names] {
+    set root [[[$block findNet $net_name] getFirstOutput] getInst]
+    if {[$root getPlacementStatus] eq "PLACED"} {
+        $root setPlacementStatus LOCKED
+        lappend tree_roots $root
+    }
+}
+
 clock_tree_synthesis \
     -clk_nets [concat $tap_nets $gated_nets $lane_net_names] \
     -root_buf $tree_root_buffer \
@@ -213,6 +226,11 @@ clock_tree_synthesis \
     -sink_clustering_size $sink_cluster_size \
     -sink_clustering_max_diameter $sink_cluster_diameter \
     -repair_clock_nets
+
+foreach root $tree_roots { $root setPlacementStatus PLACED }
+foreach inst [$block getInsts] {
+    if {[string match clone_* [$inst getName]]} { error "cts: the tree builder cloned [$inst getName]" }
+}
 
 # ------------------------------------------------------------------
 # Macro clocks on register leaves
@@ -371,7 +389,7 @@ write_db $out/cts_balanced.odb
 # ------------------------------------------------------------------
 
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $repair_slew_margin_pct -cap_margin $repair_cap_margin_pct
 repair_timing -setup -skip_gate_cloning -repair_tns 100 -setup_margin $setup_margin_ps
 
 # scan_en is freed for hold repair, so that the shift paths are repaired along with the

@@ -27,7 +27,7 @@ report_worst_slack -min
 
 # Hold is repaired with scan_en free, as in the tree stage.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $repair_slew_margin_pct -cap_margin $repair_cap_margin_pct
 repair_timing -setup -skip_gate_cloning -repair_tns 100 -setup_margin $setup_margin_ps
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin_ps

@@ -20,7 +20,10 @@ if {[llength $corners] > 1} {
 }
 read_db $checkpoint
 
-read_sdc constraints/func.sdc
+# A session holds one mode (a port delay with a reference pin cannot be unset), func unless the
+# stage sets sdc_mode.
+if {![info exists sdc_mode]} { set sdc_mode func }
+read_sdc constraints/$sdc_mode.sdc
 
 # ------------------------------------------------------------------
 # Parasitic estimate

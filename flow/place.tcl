@@ -21,7 +21,7 @@ foreach port {scan_en test_mode} {
     insert_buffer -buffer_cell $port_buffer -net $port -buffer_name ${port}_buffer
 }
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $repair_slew_margin_pct -cap_margin $repair_cap_margin_pct
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Setup repair

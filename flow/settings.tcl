@@ -170,6 +170,12 @@ set slvt_limit_pct   32
 set thread_count     8
 if {[info exists ::env(THREADS)]} { set thread_count $::env(THREADS) }
 
+# Slew and capacitance are repaired to this share below their limits, in percent, because a routed
+# net is longer than its estimate: run 13's one slew miss (330.7 ps against 320 ps at SS) was a
+# 140 um net that repair had left at its limit.
+set repair_slew_margin_pct 10
+set repair_cap_margin_pct  10
+
 # ------------------------------------------------------------------
 # Fill and GDS
 # ------------------------------------------------------------------
@@ -208,7 +214,8 @@ set delay_cell             BUFx2_ASAP7_75t_L
 set balance_rounds         8
 set balance_step_ps        14
 set setup_margin_ps        0
-set hold_margin_ps         5
+# Run 13's routed hold at FF was up to 7 ps below the estimate that repair had met with 5 ps.
+set hold_margin_ps         10
 
 # ------------------------------------------------------------------
 # Routing

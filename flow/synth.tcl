@@ -62,6 +62,25 @@ opt_clean
 splitnets
 yosys rename -wire -move-to-cell {t:$_*DFF*}
 
+# A flop on a bit of a bus port would carry the port bit's name (sym_data[27]). The layout names
+# the port's net so too, and a SPEF reader then takes the net's nodes (sym_data[27]:6) for pins of
+# the flop: run 13's sign-off extraction lost the coupling of all 50 sym_data and sym_type nets
+# that way. Such a flop takes the usual register suffix ahead of the index (sym_data_reg[27]).
+set port_flops 0
+foreach wire [split [string trim [tee -q -s result.string select -list o:*]] "\n"] {
+    set port [lindex [split [string trim $wire] /] end]
+    if {$port eq ""} continue
+    foreach cell [split [string trim [tee -q -s result.string select -list "c:$port\\\[*\\\]"]] "\n"] {
+        set cell [lindex [split [string trim $cell] /] end]
+        if {![regexp {^(.*)(\[[0-9]+\])$} $cell -> base index]} continue
+        yosys cd $design
+        yosys rename $cell ${base}_reg$index
+        yosys cd
+        incr port_flops
+    }
+}
+puts "synth: $port_flops flops on port bits renamed"
+
 dfflibmap {*}$lib_args {*}$dont_use_args
 opt
 setundef -zero

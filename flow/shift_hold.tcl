@@ -1,0 +1,65 @@
+# ------------------------------------------------------------------
+# shift_hold.tcl : hold repair in shift on the tree stage's database
+# ------------------------------------------------------------------
+
+# In shift every register takes scan_clk, the lane registers through the shift feed and the lane
+# muxes. The paths from a lane register into the core's synchronizers are crossings in func and
+# are repaired there by no one, but in shift they are timed on one clock: run 13 missed hold on
+# them by 12.8 ps at FF (19 endpoints), since the shift feed is balanced at SS only. The shift SDC
+# needs a session of its own, so this one follows the tree stage, loads shift alone, repairs hold
+# at SS and FF, and writes the tree stage's database again.
+
+source flow/settings.tcl
+
+set checkpoint $::env(BUILD_DIR)/cts.odb
+set corners {SS FF}
+set sdc_mode shift
+set ::clock_tree_built 1
+source flow/load.tcl
+
+set block [ord::get_db_block]
+estimate_parasitics -placement
+
+proc hold_row {phase} {
+    return [format "%-7s hold SS %7.1f ps  FF %7.1f ps  FF tns %9.1f ps" $phase \
+        [sta::worst_slack -min -corner SS] [sta::worst_slack -min -corner FF] \
+        [sta::total_negative_slack -min -corner FF]]
+}
+
+set before [hold_row before]
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -digits 1 \
+    -corner FF -format end > $out/shift_hold_before.rpt
+
+set cells_before [llength [$block getInsts]]
+set old_masters {}
+foreach inst [$block getInsts] { dict set old_masters [$inst getName] [[$inst getMaster] getName] }
+
+repair_timing -hold -hold_margin $hold_margin_ps
+
+# Only the new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {[dict exists $old_masters $name] && [dict get $old_masters $name] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+estimate_parasitics -placement
+
+set after [hold_row after]
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -digits 1 \
+    -corner FF -format end > $out/shift_hold_after.rpt
+
+set report [open $out/shift_hold.rpt w]
+puts $report "# flow/shift_hold.tcl: hold in shift at the placement estimate, margin $hold_margin_ps ps"
+puts $report $before
+puts $report $after
+puts $report [format "cells_added     %d" [expr {[llength [$block getInsts]] - $cells_before}]]
+close $report
+
+write_db $out/cts.odb
