@@ -153,10 +153,11 @@ $(BUILD)/route.odb: $(BUILD)/route.stamp
 route_eco: $(BUILD)/route_eco.odb
 
 $(BUILD)/route_eco.stamp: $(BUILD)/route.odb FORCE
-	$(call stamp,route_eco,$< flow/route_eco.tcl flow/route_eco_apply.tcl flow/mode_timing.tcl $(LOAD) constraints/shift.sdc,$(call settings_hash,$(KIT)|Routing|Routed ECO))
+	$(call stamp,route_eco,$< flow/route_extract.tcl flow/route_eco.tcl flow/route_eco_apply.tcl flow/mode_timing.tcl $(LOAD) constraints/shift.sdc,$(call settings_hash,$(KIT)|Routing|Routed ECO))
 
 # Shift is timed in sessions of its own, before and after, and its rows join the stage's report.
 $(BUILD)/route_eco.odb: $(BUILD)/route_eco.stamp
+	$(call openroad_stage,route_extract)
 	$(call openroad_stage,route_eco)
 	$(call openroad_stage,route_eco_apply)
 	@for phase in before after; do \

@@ -50,9 +50,10 @@ proc extract {spef} {
     foreach corner $::corners { read_spef -corner $corner $spef }
 }
 
-define_process_corner -ext_model_index 0 X
-extract $out/route_eco_before.spef
-step_done extraction
+# The extraction before the repair ran in a session of its own (flow/route_extract.tcl), since a
+# session that extracts drops the route patches from the database it then writes or reroutes.
+foreach corner $corners { read_spef -corner $corner $out/route_eco_before.spef }
+step_done read_spef
 
 # ------------------------------------------------------------------
 # Timing before
@@ -92,7 +93,9 @@ foreach inst [$block getInsts] { dict set old_masters [$inst getName] [[$inst ge
 
 # Without new wires only threshold swaps are allowed, since the three flavours of a cell share
 # one layout. In run 13 the incremental detailed route of 894 new cells reported 1.96 million
-# violations at 60% of its first pass and was stopped.
+# violations at 60% of its first pass and was stopped. That session had run the extractor, which
+# drops the route patches, and the missing patches may be what the router met; this is not yet
+# tested. The session now reads the SPEF of flow/route_extract.tcl instead.
 if {!$eco_reroute} {
     # The global router must be in incremental mode, or a swap crashes in its callback. The mode
     # is not ended, since its end reroutes the swapped cells' nets and drops their wires (59 open
@@ -261,6 +264,8 @@ step_done antennas_and_write
 # Timing after
 # ------------------------------------------------------------------
 
+# The database is written, so this session may extract now.
+define_process_corner -ext_model_index 0 X
 extract $out/route_eco.spef
 report_mode after
 step_done report_after
