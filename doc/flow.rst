@@ -32,10 +32,12 @@ runs with 8 threads.
    stitch          stitch.tcl          eight scan chains, scan_en and test_mode trees  stitch.odb
    place           place.tcl           repair, legalization, placed timing, picture    place.odb
    cts             cts.tcl             trunk, taps, trees, balancing, repair           cts.odb
+                   shift_hold.tcl      hold repair in shift                            cts.odb
    global_route    global_route.tcl    global routing, repair on routed parasitics     grt.odb
    eco             eco.tcl             names, repair on global routes                  eco.odb
    route           route.tcl           detailed routing                                route.odb
-   route_eco       route_eco.tcl       extraction, repair, timing of both modes        route_eco.odb
+   route_eco       route_extract.tcl   extraction of the detailed routes               route_eco_before.spef
+                   route_eco.tcl       repair, timing of both modes                    route_eco.odb
    final           final.tcl           filler, final database and DEF, picture         final.odb
    gds             gds.py              GDS stream and merge with the cell layouts      final.gds
    ==============  ==================  ==============================================  ==================
@@ -172,7 +174,11 @@ simulation kept the unknown of power-up through the clear. DFFHQx4 and DFFLQx4 a
 they have no scan twin. Every other flop maps to DFFHQN\ *x* or DFFLQN\ *x*, whose scan twins
 SDFH\ *x* and SDFL\ *x* have the same QN output. Before flop mapping, each flop takes the name of its
 register bit, and the net it drives takes the cell type as a suffix, so that equivalence pairs every
-register by name. The scan stage then rebuilds each flop on its twin under the same name, with SE on
+register by name. A flop on a bit of a bus port would so take the port bit's name (sym_data[27]),
+which the layout also gives the port's net. A SPEF reader then takes the net's nodes
+(sym_data[27]:6) for pins of the flop: in run 13 the sign-off extraction lost the coupling of all
+50 sym_data and sym_type nets that way, and the power and ir checks stopped on it. Such a flop is
+named with the register suffix ahead of the index (sym_data_reg[27]). The scan stage then rebuilds each flop on its twin under the same name, with SE on
 scan_en. OpenROAD's own scan replacement crashes on ASAP7, so this is
 an odb script. It runs before the floorplan, so that the core is sized from the scan netlist. Until
 the chains are stitched, SI is tied to the flop's own QN. The eight flops of the reset synchronizers
@@ -391,7 +397,7 @@ get a port buffer each, and repair_design then fixes slew, capacitance and fanou
 signals freed from case analysis. A setup repair sizes and buffers the few paths on which a weak scan
 flop drives a long wire, and detailed placement legalizes the cells. No repair of the flow clones
 gates, because in run 12 repair cloned the capture clock gate and the clone drove 32 flops with no
-tree below it. Timing is reported at SS with the derates and the uncertainty of section 2, with
+tree below it. The tree builder clones gates too (section 7.1). Timing is reported at SS with the derates and the uncertainty of section 2, with
 ideal clocks. Hold repair is left to the stage after the clock tree.
 
 6.1 Test signal trees
@@ -445,7 +451,11 @@ was delayed to meet them.
 
 In shift each lane mux takes its clock from a buffer beside the root, on a wire of its own to the
 west end. The tree builder is given the eight tap nets, the two gated nets and the three lane mux
-outputs, and builds below each of them with sink clusters of 20 and 30 um. The SRAM clock pins are
+outputs, and builds below each of them with sink clusters of 20 and 30 um. It clones the driver of
+a listed net whose loads lie in groups further apart than its longest wire, and the clone's net gets
+no tree: in run 13 it cloned the capture gate, whose clone drove 29 registers alone, and 13 of their
+clock pins had 60.8 ps of slew at TT against 60 ps. It leaves a fixed driver alone, so every root
+driver is locked while the trees are built, and the stage stops if a clone appears. The SRAM clock pins are
 taken off their nets before the tree is built. Afterwards each gets a BUFx8 driver of its own on
 the net above the nearest leaf buffer of the tree that clocked it, so that it arrives one buffer
 below that net, as the registers of the leaf do. Hung on a leaf with others, a macro pin of 25 fF
@@ -509,9 +519,20 @@ leaves the hold misses of the run 13 record.
 
 The SDC is read again with clock_tree_built set, so clocks are propagated and the east ports count
 from the mean arrival. Both corners are loaded: setup is repaired at SS with scan_en held at 0, and
-hold at SS and FF with scan_en free, so that the shift paths get hold repair along with the
+hold at SS and FF with scan_en free, so that the scan paths get hold repair along with the
 functional ones. A shift path timed at the functional period is not a real path, so setup repair
-runs before scan_en is freed. In run 12 hold repair inserted 3,285 buffers, of which 2,082 padded
+runs before scan_en is freed. Hold is repaired to a margin of 10 ps, because run 13's routed hold at
+FF fell up to 7 ps below the estimate that repair had met with 5 ps, and slew and capacitance are
+repaired 10% below their limits, because run 13's one slew miss (330.7 ps against 320 ps at SS) was
+a 140 um net that repair had left at the limit.
+
+The paths from a lane register into the core's synchronizers are crossings in func, which no
+repair there touches, but in shift every register takes scan_clk and they are timed on one clock.
+The shift feed is balanced at SS only, and in run 13 these paths missed hold by 12.8 ps at FF. A
+session of its own after the tree stage (flow/shift_hold.tcl) therefore loads the shift SDC alone,
+repairs hold at SS and FF with the same margin, legalizes only new and resized cells, and writes the
+tree stage's database again. On run 13's tree database it took FF hold in shift from -6.7 ps to
++10.0 ps with 683 cells. In run 12 hold repair inserted 3,285 buffers, of which 2,082 padded
 the macro data inputs for their late clock, 604 the scan paths between neighbours on different clock
 leaves, and 408 the lane inputs. With the macro clock drivers built before repair, run 13's tree stage
 inserted 1,830 hold buffers.
@@ -538,12 +559,16 @@ stayed near 41, while each further pass took about 5 minutes. All but one of run
 on the trunk's repair nets at double width.
 
 The routed ECO stage extracts the detailed routes with the kit's rcx rules (one process corner, so
-one extraction serves SS, TT and FF), reports func at the three corners, repairs, extracts again and
-reports after. Shift is timed in sessions of its own (flow/mode_timing.tcl), since OpenSTA can
+one extraction serves SS, TT and FF) in a session of its own (flow/route_extract.tcl), because a
+session that has run the extractor drops the route patches from the database that it then writes.
+The repair session reads that SPEF, reports func at the three corners, repairs, writes its database,
+and only then extracts again and reports after. Shift is timed in sessions of its own (flow/mode_timing.tcl), since OpenSTA can
 neither replace nor unset a port delay with a reference pin, so one session cannot swap the SDC. With
 eco_reroute set, the repair fixes slew and capacitance with scan_en free, setup at SS and hold at every
 corner with buffers, legalizes only new and resized cells, and routes their nets again. In run 13 that
-route reported almost two million violations at 60% of its first pass and was stopped, so the stage
+route reported almost two million violations at 60% of its first pass and was stopped. That session
+had run the extractor first; whether the dropped patches caused the violations has not been tested
+with the separate extraction session. The stage
 now runs with eco_reroute at 0: setup is repaired by threshold swaps alone, which keep every cell's
 layout and every wire, and the stage fails if any cell changed more than its flavour. Hold misses
 after detailed routing then stay open.
