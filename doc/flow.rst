@@ -443,8 +443,12 @@ The trunk nets carry a non-default rule of double spacing at the minimum width o
 width, as in run 12, breaks the kit's rule against widths that are even multiples of the minimum
 (M4.W.3), and its wide wires left the router's Rect Only markers. The clock muxes and gates are
 instantiated as RVT cells in the RTL and are swapped to LVT, and the two gates to ICGx4, because
-each drives the root of a tree of up to 1,224 sinks. Each gate is placed on the trunk at the median
-x of its sinks, and its feed buffer sits beside the root and drives a wire of its own to the gate,
+each drives the root of a tree of up to 1,224 sinks. A gate whose sinks lie in groups more than
+60 um apart gets a copy of itself on the same enables for each further group, with a gated net and a
+tree of its own: the capture gate's registers lie at x 45 to 134 um by the capture memories and at
+x 308 to 316 um by the reply path, and one tree over both arrived about 60 ps after the taps in a
+trial of run 14. Each gate is placed at the centre of its sinks' bounding box, and its feed buffer
+sits beside the root and drives a wire of its own to the gate,
 so that the gate waits neither for the trunk nor for a tap's tree. Fed from the trunk, the gated
 branches were the latest branches in run 12 and in the trials of run 13 (its record), and every tap
 was delayed to meet them.
@@ -454,8 +458,10 @@ west end. The tree builder is given the eight tap nets, the two gated nets and t
 outputs, and builds below each of them with sink clusters of 20 and 30 um. It clones the driver of
 a listed net whose loads lie in groups further apart than its longest wire, and the clone's net gets
 no tree: in run 13 it cloned the capture gate, whose clone drove 29 registers alone, and 13 of their
-clock pins had 60.8 ps of slew at TT against 60 ps. It leaves a fixed driver alone, so every root
-driver is locked while the trees are built, and the stage stops if a clone appears. The SRAM clock pins are
+clock pins had 60.8 ps of slew at TT against 60 ps. It leaves a fixed driver alone, so the gates are
+locked while the trees are built, and the stage stops if a clone appears. The tap buffers stay free,
+since the tree builder moves them towards their sinks; locked at their median x, the four west taps
+arrived 30 to 40 ps later in a trial on run 13's placement. The SRAM clock pins are
 taken off their nets before the tree is built. Afterwards each gets a BUFx8 driver of its own on
 the net above the nearest leaf buffer of the tree that clocked it, so that it arrives one buffer
 below that net, as the registers of the leaf do. Hung on a leaf with others, a macro pin of 25 fF

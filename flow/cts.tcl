@@ -133,10 +133,60 @@ proc nearest_tap {x} {
     return [lrange $best 1 end]
 }
 
-# Each clock gate sits on the trunk at the median x of its sinks. Its feed buffer sits beside the
-# root and drives a wire of its own to the gate, so that the gate waits neither for the trunk nor
-# for a tap's tree. The gated trees were the latest branches in run 12 and in the trials with the
-# feed at the gate, and every tap was delayed to meet them.
+# A gate whose sinks lie in groups further apart than gate_split_gap_um gets a copy of itself for
+# each further group, on the same enables, with a gated net, a feed and a tree of its own. The
+# capture gate's registers lie at x 45 to 134 um by the capture memories and at x 308 to 316 um by
+# the reply path. In run 12 and run 13 repair or the tree builder cloned it with no tree below the
+# clone, and one tree over both groups arrived about 60 ps after the taps (a trial of this run).
+set split_gates {}
+foreach name $gates {
+    set inst  [$block findInst $name]
+    set gated [[$inst findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$gated getITerms] {
+        if {![$iterm isOutputSignal]} { lappend sinks [list [lindex [location_um [$iterm getInst]] 0] $iterm] }
+    }
+    set sinks  [lsort -real -index 0 $sinks]
+    set groups [list [list [lindex $sinks 0]]]
+    foreach sink [lrange $sinks 1 end] {
+        if {[lindex $sink 0] - [lindex [lindex $groups end end] 0] > $gate_split_gap_um} {
+            lappend groups [list $sink]
+        } else {
+            lset groups end [concat [lindex $groups end] [list $sink]]
+        }
+    }
+    # The largest group keeps the gate.
+    set largest 0
+    for {set index 1} {$index < [llength $groups]} {incr index} {
+        if {[llength [lindex $groups $index]] > [llength [lindex $groups $largest]]} { set largest $index }
+    }
+    set copy 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+        if {$index == $largest} continue
+        set copy_name ${name}_split[incr copy]
+        set copy_inst [odb::dbInst_create $block [$inst getMaster] $copy_name]
+        foreach pin {CLK ENA SE} { [$copy_inst findITerm $pin] connect [[$inst findITerm $pin] getNet] }
+        set copy_net [new_net [$gated getName]_split$copy]
+        [$copy_inst findITerm GCLK] connect $copy_net
+        foreach sink [lindex $groups $index] {
+            set iterm [lindex $sink 1]
+            $iterm disconnect
+            $iterm connect $copy_net
+        }
+        $copy_inst setLocation {*}[$inst getLocation]
+        $copy_inst setPlacementStatus PLACED
+        lappend split_gates $copy_name
+        puts [format "gate %s split: %d sinks from x %.1f um to %s" $name [llength [lindex $groups $index]] \
+            [lindex $groups $index 0 0] $copy_name]
+    }
+}
+set gates [concat $gates $split_gates]
+
+# Each clock gate sits at the centre of its sinks' bounding box, where the tree builder itself moved
+# the gates of run 13. Its feed buffer sits beside the root and drives a wire of its own to the
+# gate, so that the gate waits neither for the trunk nor for a tap's tree. The gated trees were the
+# latest branches in run 12 and in the trials with the feed at the gate, and every tap was delayed
+# to meet them.
 set gated_nets {}
 set gate_feeds {}
 set gate_feed_nets {}
@@ -144,13 +194,16 @@ foreach name $gates {
     set inst [$block findInst $name]
     set gated [[$inst findITerm GCLK] getNet]
     set xs {}
+    set ys {}
     foreach iterm [$gated getITerms] {
-        if {![$iterm isOutputSignal]} { lappend xs [lindex [location_um [$iterm getInst]] 0] }
+        if {[$iterm isOutputSignal]} continue
+        lassign [location_um [$iterm getInst]] sink_x sink_y
+        lappend xs $sink_x
+        lappend ys $sink_y
     }
-    set xs [lsort -real $xs]
-    set x [lindex $xs [expr {[llength $xs] / 2}]]
-    set y $trunk_y
-    set feed_name clock_[lindex [split $name .] end-1]_feed
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
+    set feed_name clock_[lindex [split $name .] end-1][expr {[regexp {(_split\d+)$} $name -> split] ? $split : ""}]_feed
     $inst setLocation [expr {round($x * 1000)}] [expr {round($y * 1000)}]
     set feed [new_cell $tap_cell_clock ${feed_name}_buffer [expr {$root_x + 2.0 * [llength $gate_feeds]}] [expr {$root_y - 2.16}]]
     set feed_net [new_net $feed_name]
@@ -208,9 +261,11 @@ estimate_parasitics -placement
 # The tree builder clones the driver of a listed net whose loads lie in groups further apart than
 # its longest wire, and the clone's net gets no tree. In run 13 it so cloned the capture gate, whose
 # clone drove 29 registers alone (60.8 ps of clock-pin slew at TT). A fixed driver is not cloned,
-# so every root driver is locked while the trees are built.
+# so the gates are locked while the trees are built. The tap buffers stay free: the tree builder
+# moves them (tap 0 by 5 um and tap 7 by 20 um in run 13), and locked at their median x the four
+# west taps arrived 30 to 40 ps later in a trial on run 13's placement.
 set tree_roots {}
-foreach net_name [concat $tap_nets $gated_nets $lane_net_names] {
+foreach net_name $gated_nets {
     set root [[[$block findNet $net_name] getFirstOutput] getInst]
     if {[$root getPlacementStatus] eq "PLACED"} {
         $root setPlacementStatus LOCKED

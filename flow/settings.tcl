@@ -209,6 +209,8 @@ set tree_root_buffer       BUFx16f_ASAP7_75t_SL
 set tree_buffers           {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set sink_cluster_size      20
 set sink_cluster_diameter  30
+# A clock gate whose sinks lie in groups further apart than this gets a copy for each group
+set gate_split_gap_um      60
 set trunk_ndr_spacing      {M4:M7 *2}
 set delay_cell             BUFx2_ASAP7_75t_L
 set balance_rounds         8
