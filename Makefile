@@ -337,6 +337,13 @@ DROP_NOTE ?= sign-off ir check
 
 drop-map: $(BUILD)/drop_map.png
 
+# Worst setup and hold paths of both modes from the last whole sign-off run, for the run record
+PATHS_RUN ?= the last sign-off run
+.PHONY: worst-paths
+worst-paths:
+	python3 checks/worst_paths.py build/signoff/$(DESIGN) "$(PATHS_RUN)" > $(BUILD)/worst_paths.rpt
+	@head -n 10 $(BUILD)/worst_paths.rpt
+
 $(BUILD)/drop_map.png: $(DROP_ODB) $(IR_DIR)/VDD.voltage.csv $(IR_DIR)/VSS.voltage.csv flow/drop_map.py
 	openroad -python -exit -no_init flow/drop_map.py $(DROP_ODB) $(IR_DIR)/VDD.voltage.csv \
 	    $(IR_DIR)/VSS.voltage.csv $(BUILD)/drop_map.mvg "$(DROP_NOTE)"
