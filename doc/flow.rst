@@ -573,8 +573,12 @@ neither replace nor unset a port delay with a reference pin, so one session cann
 eco_reroute set, the repair fixes slew and capacitance with scan_en free, setup at SS and hold at every
 corner with buffers, legalizes only new and resized cells, and routes their nets again. In run 13 that
 route reported almost two million violations at 60% of its first pass and was stopped. That session
-had run the extractor first; whether the dropped patches caused the violations has not been tested
-with the separate extraction session. The stage
+had run the extractor first. With the separate extraction session, a trial of the reroute branch on
+run 13's routed database added the same 894 cells (464 of them hold buffers) and its route's first
+pass ended with 1,086 violations and the second was at 442 after 90% of the design, at 38 GB and
+20 minutes; it then stopped on DRT-1231, a pin without an access point (the scan enable of
+u_recon.piece[0][13]), whose net it was already routing, so destroying that net's wire could not
+help. The stage
 now runs with eco_reroute at 0: setup is repaired by threshold swaps alone, which keep every cell's
 layout and every wire, and the stage fails if any cell changed more than its flavour. Hold misses
 after detailed routing then stay open.
