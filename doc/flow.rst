@@ -424,19 +424,19 @@ drives the trunk. The trunk runs east-west along the middle of the core to eight
 sits at the median x of its group and takes all of it. The west of the core holds few core
 registers, so the taps are not evenly spaced.
 
-.. table:: Taps of run 13
+.. table:: Taps of run 14
 
    ===  ======  ======
    Tap  x (um)  Sinks
    ===  ======  ======
-   0    46.1    1,333
-   1    90.0    1,333
-   2    117.5   1,333
-   3    157.2   1,334
-   4    203.4   1,333
-   5    244.0   1,333
-   6    289.8   1,333
-   7    318.1   1,334
+   0    45.3    1,333
+   1    89.6    1,333
+   2    115.7   1,333
+   3    156.5   1,334
+   4    202.8   1,333
+   5    245.3   1,333
+   6    290.6   1,333
+   7    316.4   1,334
    ===  ======  ======
 
 The trunk nets carry a non-default rule of double spacing at the minimum width on M4 to M7. A double
@@ -479,23 +479,26 @@ arrival of the lane registers is predicted from the func arrival at the mux's sh
 func latency of the lane tree below the mux. The shift branch counts only in shift, so it is
 delayed when it is early but sets no target for the functional branches.
 
-.. table:: Mean arrival of each branch at SS, run 13
+.. table:: Mean arrival of each branch at SS, run 14
 
    ============================  ===============  ==============
    Branch                        Before (ps)      After (ps)
    ============================  ===============  ==============
-   tap 0                         266.7            283.2
-   tap 1                         256.2            273.7
-   tap 2                         243.8            282.0
-   tap 3                         231.6            271.3
-   tap 4                         225.5            269.1
-   tap 5                         260.1            282.0
-   tap 6                         256.9            279.2
-   tap 7                         279.0            269.3
-   Stokes estimator gate         274.0            272.4
-   capture gate                  239.0            279.7
-   lane shift clock (predicted)  290.3            287.8
+   tap 0                         259.6            275.3
+   tap 1                         256.4            273.0
+   tap 2                         247.3            268.0
+   tap 3                         231.6            271.5
+   tap 4                         226.1            268.2
+   tap 5                         252.4            274.1
+   tap 6                         257.0            278.6
+   tap 7                         277.5            267.8
+   Stokes estimator gate         276.1            273.8
+   capture gate                  243.4            270.4
+   capture gate, east copy       190.2            273.3
+   lane shift clock (predicted)  291.3            287.6
    ============================  ===============  ==============
+
+In run 14 the capture gate's copy took the 32 registers east of x 282 um, and the gate kept 121.
 
 The figures are estimates with every clock wire on M5. The insertion and skew of every domain, per
 tap and per gate, at SS and FF, are measured on the final database by the project's clock check,
@@ -538,10 +541,10 @@ The shift feed is balanced at SS only, and in run 13 these paths missed hold by 
 session of its own after the tree stage (flow/shift_hold.tcl) therefore loads the shift SDC alone,
 repairs hold at SS and FF with the same margin, legalizes only new and resized cells, and writes the
 tree stage's database again. On run 13's tree database it took FF hold in shift from -6.7 ps to
-+10.0 ps with 683 cells. In run 12 hold repair inserted 3,285 buffers, of which 2,082 padded
++10.0 ps with 683 cells, and in run 14 from -13.1 ps to +10.0 ps with 115 cells. In run 12 hold repair inserted 3,285 buffers, of which 2,082 padded
 the macro data inputs for their late clock, 604 the scan paths between neighbours on different clock
 leaves, and 408 the lane inputs. With the macro clock drivers built before repair, run 13's tree stage
-inserted 1,830 hold buffers.
+inserted 1,830 hold buffers, and run 14's, with the margin of 10 ps, 2,740.
 
 8. Routing, fill and GDS
 ========================
