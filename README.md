@@ -13,55 +13,60 @@ repository.
 ## Targets and results
 
 The table below compares the requirement's targets with the latest measured figures. Each figure
-names the run (runs/) or check that produced it. Run 13 rebuilt the design from commit d7a2478's RTL
-with the flow of commit 726e969. The slice is implemented flat, as one level, so its timing
-is flat. The design is **not signed off**: see Status.
+names the run (runs/) or check that produced it. Run 14 is `make signoff` run once as a single
+command from a clean checkout of commit 528b48f (RTL of commit d7a2478), with an empty build folder.
+The slice is implemented flat, as one level, so its timing is flat. The design is **not signed
+off**: see Status.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Timing at sign-off, func and shift, SS/TT/FF, extracted | no negative slack | setup met in every mode and corner; hold func FF -1.9 ps (2 endpoints), shift TT -3.3 ps (6), shift FF -12.8 ps (19); the shift path from core_rst_n to cfg_ready is gone | whole sign-off of run 13 |
-| Flow's own extracted timing after the routed ECO | +5 ps margin | setup func SS +6.4 ps; hold func FF -1.9 ps, shift TT -3.3 ps, shift FF -12.8 ps | run 13, route_eco.rpt |
-| Routed design | no overflow, no DRC marker | global route 0 overflow (18.7% used); 0 router markers after 6 iterations; deck: passed (the deck on 76 of 380 windows); lvs passed with 0 open nets | run 13 |
-| core_clk insertion and skew at SS | 350 ps and 80 ps (targets 300 and 60) | 297.0 ps and 56.5 ps | make check-clocks on run 13's routed database, extracted |
-| scan_clk in shift at SS | 350 ps and 80 ps | 296.1 ps and 56.5 ps | same |
-| Lane trees at SS | 350 ps, 80 ps (plan 100 ps) | 119 to 136 ps, skew under 7 ps | same |
-| Gray pointer buses, SS and FF | 600 ps, 200 ps spread | at most 128.1 ps and 54.3 ps at SS, 63.9 ps and 25.5 ps at FF | make check-gray on run 13's final database |
-| No path from an input port to an output port | none in func or shift | 0 paths in func and in shift | make check-ports on run 13's final database |
+| Timing at sign-off, func and shift, SS/TT/FF, extracted | no negative slack | setup met in every mode and corner (func SS +9.8 ps); hold met except shift FF -4.1 ps at 2 endpoints (func FF +2.8 ps) | whole sign-off of run 14 |
+| Flow's own extracted timing after the routed ECO | +5 ps margin | setup func SS +9.8 ps; hold func FF +2.8 ps, shift FF -4.1 ps | run 14, route_eco.rpt |
+| Routed design | no overflow, no router marker, no DRC | global route 0 overflow (18.8% used); 5 router markers (M3 spacing to supply via stacks); deck DRC passed; lvs passed | run 14 |
+| core_clk insertion and skew at SS | 350 ps and 80 ps (targets 300 and 60) | 233.8 to 275.8 ps, skew 41.9 ps | make check-clocks on run 14's final database, extracted |
+| scan_clk in shift at SS | 350 ps and 80 ps | 233.1 to 275.0 ps, skew 41.9 ps | same |
+| Lane trees at SS | 350 ps, 80 ps (plan 100 ps) | 115.8 to 136.2 ps, skew at most 8.6 ps | same |
+| Clock-pin slew | sign-off limit | met at every corner | whole sign-off of run 14 (clocks) |
+| Gray pointer buses, SS and FF | 600 ps, 200 ps spread | at most 171.2 ps and 48.8 ps at SS, 83.1 ps and 21.5 ps at FF | make check-gray on run 14's final database (runs/gray_SS.rpt, runs/gray_FF.rpt) |
+| No path from an input port to an output port | none in func or shift | 0 paths in func and in shift | make check-ports on run 14's final database |
 | Throughput | 2 symbols per cycle | 2.0 | testbench workload run |
 | LMS loop latency D | 16 cycles or less | 15 in both error modes | make check-latency |
 | Elastic buffers, worst start, 5 words of wander, 8 words of skew | never empty or full | 1 to 11 words in all three, no event | make check-occupancy (runs/occupancy.rpt) |
 | Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | signoff mutants |
 | Coverage | 90% lines and branches | 99.2% and 99.2% | signoff coverage |
-| SLVT share | 32% or less | 14.6% | make check-area on run 13's final database |
-| Outline | 4:1, 52% at start, die at most 35,518 um2 | 376.92 x 94.23 um (35,517 um2), 51.3% at start | run 13 |
-| Static IR drop | 3% per rail, fed at the M9 crossings | no figure: the power and ir checks stop on the extraction fault of the parasitics row; the same grid on run 12's final database gave VDD 1.35%, VSS 1.31% (run 12's grid: 3.75%, 3.54%) | whole sign-off of run 13 |
-| Four-state simulation of the gate netlist | no unknown control output | pass, no unknown control output in 1,000 cycles | make check-fourstate on run 13's final netlist |
-| Scan shift through all eight chains | pass | pass, 8 chains of 1,726 and 1,727 flops | make check-scan on run 13's final netlist |
+| SLVT share | 32% or less | 13.6% | make check-area on run 14's final database |
+| Outline | 4:1, 52% at start, die at most 35,518 um2 | 376.92 x 94.23 um (35,517 um2), 51.4% at start | run 14 |
+| Static IR drop | 3% per rail, fed at the M9 crossings | VDD 1.35% (8.5 mV), VSS 1.31% (8.2 mV), at the history macros (runs/drop_map.png) | whole sign-off of run 14 |
+| Four-state simulation of the gate netlist | no unknown control output | pass | make check-fourstate on run 14's final netlist |
+| Scan shift through all eight chains | pass | pass, 8 chains of 1,726 and 1,727 flops | make check-scan on run 14's final netlist |
 | Noise-free symbol errors | none (model) | Y none; X floor 1.3e-2 in the model at 24 taps | datapath specification, section 4.2 |
 | Rotation tracking | fast rotation | 112 krad/s in the model | LMS loop specification |
-| Signal routing | M1 to M7 | M2 to M7 routed, M1 for pins | run 13 |
-| Whole sign-off, func and shift | SIGNOFF PASS | SIGNOFF FAIL, 24 checks passed; failed parasitics, power, ir (one extraction fault) and clocks (60.8 ps clock-pin slew at TT); open slack and electrical; each item now listed in signoff/pending | whole sign-off of run 13 |
+| Signal routing | M1 to M7 | M2 to M7 routed, M1 for pins | run 14 |
+| Whole sign-off, func and shift | SIGNOFF PASS | SIGNOFF FAIL, 26 checks passed; failed routing (5 markers) and slack (shift FF hold), both now listed in signoff/pending; rebuilt (views of run 13, since replaced by those of run 14) and record (a new power figure) | whole sign-off of run 14 |
 
 ## Status
 
 Done: the specification and review table, the reference model, the full RTL at full size (frozen,
 with one change listed below), the self-checking testbench (12 runs, all passing on the RTL), the
-constraints of both modes, and the flow from synthesis to GDS with the hand-off views. Run 13 rebuilt
-the design with the closure changes: the frozen outline in the floorplan with every macro on its
-tracks, cfg_ready from a register, a gate of its own for every synchronous reset, flops named after
-their registers, dense macro grids, test signal trees by scan band, eight clock taps with the gate
-and shift feeds beside the root, and a routed ECO stage. The detailed router left no marker, the
-clock trees meet 300 ps of insertion and 60 ps of skew, and the four-state and scan shift simulations
-pass on the final netlist (runs/11-closure-run-13.rst).
+constraints of both modes, and the flow from synthesis to GDS with the hand-off views. `make
+signoff` ran once as a single command from a clean checkout (run 14, runs/12-clean-checkout-run-14.rst).
+Its stages took about 4 hours 10 minutes, the views 16 minutes and its sign-off 60 minutes, on a machine about twice as
+slow as that of run 13, and it ended with SIGNOFF FAIL. The clock trees, the grid and drop, slew,
+parasitics, power, DRC and LVS pass, and every own check passes on the final database.
 
-Open: the whole sign-off of run 13 is FAIL (24 checks passed). Hold misses by 1.9 ps in func at FF and by 3.3 and 12.8 ps in shift at TT and FF, one pin has 330.7 ps of slew, 13 clock pins of one capture leaf have 60.8 ps of slew at TT, and the parasitics, power and ir checks stop on the 50 east output port nets, whose coupling nodes the sign-off extraction names in a way that its own reader does not find (listed as a tool item). Each open item stands in signoff/pending with its figure, what limits it and the
-attempts made. The routed ECO could not add buffers: its incremental detailed route of 894 new cells
-reported almost two million violations and was stopped, so it repairs setup by threshold swaps alone.
-`make signoff` has not yet run as one command from a clean checkout; every stage ran through make in
-the working tree, and the route stage's stamp predates the ECO settings, so run 13's final stages were
-made with `make -o build/kkrx_slice/route.odb`. The noise-free X symbol error floor of the
-reconstruction at 2 samples per symbol and the supported rotation rate of 112 krad/s are properties of
-the design, stated in the datapath and LMS loop specifications and in the design review.
+Open, each listed in signoff/pending with its figure and attempts:
+
+- hold in shift at FF, -4.1 ps at two synchronizer inputs of lane 1, which the routed wires took
+  below the 10 ps margin of the tree stage's shift repair
+- five router markers (M3 spacing between signal wires and supply via stacks), which the last two
+  router iterations did not move
+
+The routed ECO repairs setup by threshold swaps only, because its incremental detailed route after
+new buffers did not complete (runs/11-closure-run-13.rst and the flow document, section 8). The
+record check needs one whole run with `--record`, which writes the new power figure. The release
+run has not been made. The noise-free X symbol error floor of the reconstruction at 2 samples per
+symbol and the supported rotation rate of 112 krad/s are properties of the design, stated in the
+datapath and LMS loop specifications and in the design review.
 
 ## RTL freeze
 
