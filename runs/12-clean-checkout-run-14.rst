@@ -169,3 +169,8 @@ After the run the models and the abstract of run 14 were committed (make views-u
 rebuilt check holds on this database. The hold miss in shift and the router markers stand in
 signoff/pending. The record check needs ``--record`` on a whole run, which was not repeated in
 this session. The occupancy report was not rewritten, since it depends on the testbench only.
+
+The whole ``make signoff`` took 6 hours 28 minutes of wall-clock time and exited with status 2,
+because the sign-off failed. Its own checks, run after the sign-off on the same database, passed
+(``own checks: 0 failed``, scan check PASS, four-state check PASS, LEF pin check PASS with 197 ports
+equal).

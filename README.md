@@ -51,7 +51,7 @@ with one change listed below), the self-checking testbench (12 runs, all passing
 constraints of both modes, and the flow from synthesis to GDS with the hand-off views. `make
 signoff` ran once as a single command from a clean checkout (run 14, runs/12-clean-checkout-run-14.rst).
 Its stages took about 4 hours 10 minutes, the views 16 minutes and its sign-off 60 minutes, on a machine about twice as
-slow as that of run 13, and it ended with SIGNOFF FAIL. The clock trees, the grid and drop, slew,
+slow as that of run 13, and it ended with SIGNOFF FAIL after 6 hours 28 minutes in all. The clock trees, the grid and drop, slew,
 parasitics, power, DRC and LVS pass, and every own check passes on the final database.
 
 Open, each listed in signoff/pending with its figure and attempts:
