@@ -59,7 +59,7 @@ must be left above each slice for the spine branch that reaches that group. A sl
 about the x axis (MX) has its pin group on the south edge, so two neighbouring slices can face each
 other across one shared channel. The timing views do not change with the orientation.
 
-The abstract obstructs M1 to M7 over the whole die except a strip of 0.337 um along the south edge,
+The abstract obstructs M1 to M7 over the whole die except a strip of 0.301 um along the south edge,
 below the lowest shape of the layout. M8 holds only the supply pins, so the chip can route on M8 between
 them, and M9 is free.
 
@@ -122,20 +122,20 @@ x = 5 + 20k um and VSS at x = 15 + 20k um from the west die edge. Each rail is t
 the crossings of those straps with its nine M8 pins. The phase of the chip straps is not fixed yet. A
 different phase moves the feed points along the M8 pins and can change the drop near the macros.
 
-.. table:: Static drop of the slice alone (whole sign-off of run 12)
+.. table:: Static drop of the slice alone (whole sign-off of run 14)
 
    ======  ==============  ===================  ================================
    Rail    Drop            Limit                Worst place
    ======  ==============  ===================  ================================
-   VDD     23.6 mV, 3.75%  3% of 0.63 V         u_lms.u_hist1.u_macro
-   VSS     22.3 mV, 3.54%  3% of 0.63 V         u_lms.u_hist1.u_macro
+   VDD     8.5 mV, 1.35%   3% of 0.63 V         u_lms.u_hist0.u_macro
+   VSS     8.2 mV, 1.31%   3% of 0.63 V         u_lms.u_hist1.u_macro
    ======  ==============  ===================  ================================
 
 The figures assume ideal supplies at the feed points, the SS corner, the testbench workload in
-functional mode (102.3 mW in total), and the macros at 4 mW for each 1R1W macro and 3 mW for each
-single-port macro. Both rails miss the limit, and the miss is listed as open in the sign-off. The
-requirement shares the 3% between the levels. The slice was designed for 1.5%, and the chip grid and
-bumps must stay within what is left, so at the run 12 figures the chip has no share left.
+functional mode, and the macros at 4 mW for each 1R1W macro and 3 mW for each single-port macro.
+Both rails meet the limit. The requirement shares the 3% between the levels. The slice was designed
+for 1.5%, and the chip grid and bumps must stay within what is left, which is 1.65% at the run 14
+figures.
 
 5. Clocks
 =========
@@ -150,26 +150,26 @@ insertion of each clock is given below from the clock tree arcs of the Liberty m
 (min_clock_tree_path and max_clock_tree_path, rising edge), from the clock pin to the register clock
 pins.
 
-.. table:: Clock insertion from the pin, rising edge (run 13 Liberty models)
+.. table:: Clock insertion from the pin, rising edge (run 14 Liberty models)
 
    ==========  ===========  ===========  ===========  ===========
    Clock       SS min (ps)  SS max (ps)  FF min (ps)  FF max (ps)
    ==========  ===========  ===========  ===========  ===========
-   core_clk    210.7        279.2        136.0        186.7
-   lane_clk0   94.1         108.1        60.8         71.0
-   lane_clk1   92.5         105.7        60.1         69.6
-   lane_clk2   98.6         113.6        64.1         74.7
+   core_clk    204.8        259.0        136.0        181.5
+   lane_clk0   91.7         106.7        59.2         70.7
+   lane_clk1   93.9         107.6        60.5         70.5
+   lane_clk2   98.2         115.0        63.9         77.1
    ==========  ===========  ===========  ===========  ===========
 
 The minimum carries the early derate of 0.95 and the maximum the late derate of 1.05. The models count
 no driving cell at the clock pins. The slice's clock check drives each port with a BUFx4 and applies the
-late derate to all sinks, and on the detailed-routed database of run 13 it read 240.5 to 297.0 ps for
-core_clk at SS (skew 56.5 ps), within the 350 ps limit and the 300 ps target. The lane inputs count
+late derate to all sinks, and on the final database of run 14 it read 233.8 to 275.8 ps for
+core_clk at SS (skew 41.9 ps), within the 350 ps limit and the 300 ps target. The lane inputs count
 from their lane clock at the pin, so the die-to-die receiver needs no balance against the lane trees.
 
 scan_clk has no arc in the models, which are written in functional mode only. In shift it takes the core
-tree through the clock mux beside the pins, with no port buffer, and its insertion at SS was 239.6 to
-296.1 ps on the same database.
+tree through the clock mux beside the pins, with no port buffer, and its insertion at SS was 233.1 to
+275.0 ps on the same database.
 
 5.2 Lane clocks
 ---------------
@@ -302,21 +302,22 @@ test_mode and scan_en must be held at 0 in functional mode. In scan shift both a
 core clock mux then passes scan_clk, each lane clock mux passes the core tree, the reset synchronizers
 are bypassed, and the scan flops take their scan inputs. The chains are listed below.
 
-.. table:: Scan chains (final netlist of run 12)
+.. table:: Scan chains (final netlist of run 14)
 
    ===========  ==================  ===================  ========  ==========
    Chain        Input               Output               Flops     Inverting
    ===========  ==================  ===================  ========  ==========
-   0            scan_in[0]          scan_out[0]          1,738     no
-   1 to 7       scan_in[1] to [7]   scan_out[1] to [7]   1,737     yes
+   0            scan_in[0]          scan_out[0]          1,727     yes
+   1 to 7       scan_in[1] to [7]   scan_out[1] to [7]   1,726     no
    ===========  ==================  ===================  ========  ==========
 
 The chains shift at 100 MHz on scan_clk (10 ns) with a tester budget of 2 ns each way at scan_in and
 scan_out. The scan flops are SDFH cells, whose output is QN, so a chain inverts once at each flop. A
 lockup latch (DLLx1, named scan_lockup_*) stands wherever a chain passes from one clock tree to another,
 21 in all, and these add no shift cycle. scan_out is gated by scan_en and stays 0 in functional mode.
-The scan shift simulation of the run 12 final netlist shifted a pattern through all eight chains and
-passed. Hold in shift mode misses by up to 8.9 ps at FF on run 12, which is listed as open.
+The scan shift simulation of the run 14 final netlist shifted a pattern through all eight chains and
+passed. Hold in shift mode misses by 4.1 ps at FF at two synchronizer inputs of lane 1 in run 14, which
+is listed as open.
 
 With test_mode at 1 and scan_en at 0 the whole slice runs on scan_clk. Only the shift mode is signed off
 in test, and capture timing is not judged.
