@@ -70,7 +70,7 @@ Each signal pin is 0.084 x 0.024 um on M4 at the west and east edges, or 0.024 x
 north edge, on a pitch of 0.48 um. The pin groups are listed below, with the centre of the first and the
 last pin of each group measured from the lower left corner of the die.
 
-.. table:: Pin map (run 12 abstract)
+.. table:: Pin map (run 14 abstract, the same as that of run 12)
 
    ==========================  =====  =====  =======================  ===========================
    Pins                        Edge   Layer  Position (um)            Function
@@ -106,7 +106,7 @@ last pin of each group measured from the lower left corner of the die.
 Bit 0 of each bus is its lowest pin, and the bits rise northwards on a pitch of 0.48 um. Each lane word
 is split around its clock, marker and reset pins, with bits 15:0 below them and bits 31:16 above.
 ``make check-lef-pins`` reads the abstract back and compares each pin (name, direction, use, layer and
-shape) with the final database. On run 12 it found the 197 ports equal.
+shape) with the final database. On run 14 it found the 197 ports equal.
 
 4. Supply
 =========
