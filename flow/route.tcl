@@ -12,9 +12,11 @@ source flow/load.tcl
 # ------------------------------------------------------------------
 
 # The guides come with the database's global routes. In run 12 the markers fell from 36,475 to 45
-# in six iterations and then stayed near 41, while each further pass over the die took 5 minutes,
-# so the router stops after six and the markers left are reported.
-set route_iterations 6
+# in six iterations and then stayed near 41, while each further pass over the die took 5 minutes.
+# In run 14 the router was stopped by that limit of six at 78, 7, 5 and 5 markers, with all five
+# left at the M3 landings of supply via stacks, so it now has up to sixteen; it ends on its own
+# once no marker is left.
+set route_iterations 16
 # A router that stops still leaves its wires, which are kept for the search of the cause.
 if {[catch {detailed_route -output_drc $out/route_drc.rpt -output_maze $out/route_maze.log \
         -droute_end_iter $route_iterations -verbose 1} message]} {

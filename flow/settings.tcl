@@ -218,6 +218,9 @@ set balance_step_ps        14
 set setup_margin_ps        0
 # Run 13's routed hold at FF was up to 7 ps below the estimate that repair had met with 5 ps.
 set hold_margin_ps         10
+# Extra hold margin in shift at the synchronizers' first stages, on top of the shift constraints'
+# hold uncertainty. Run 14 missed hold there by 4.1 ps after routing, from +10 ps.
+set sync_hold_extra_ps     20
 
 # ------------------------------------------------------------------
 # Routing

@@ -26,6 +26,28 @@ proc hold_row {phase} {
         [sta::total_negative_slack -min -corner FF]]
 }
 
+# The synchronizers' first stages capture from lane registers on another branch of the shift feed,
+# and routing took 14 ps (run 14) and 23 ps (run 13) of their hold from the placement estimate,
+# more than from any other path. Their capture pins get a larger hold uncertainty in this session
+# only, so that repair leaves them that much more margin. A pin uncertainty replaces the clock's.
+set sync_pins {}
+foreach cell [all_registers -cells] {
+    set name [get_full_name $cell]
+    if {[regexp {\.u_sync_[a-z_]+\.stage1(\[[0-9]+\])?$} $name]} {
+        set pin [sta::find_pin "$name/CLK"]
+        if {$pin eq "NULL" || $pin eq ""} { error "shift_hold: $name has no CLK pin" }
+        lappend sync_pins $pin
+    }
+}
+if {[llength $sync_pins] == 0} { error "shift_hold: no synchronizer first stage found" }
+set sdc [open constraints/shift.sdc]
+if {![regexp -line {^set_clock_uncertainty -hold\s+([0-9.]+) \[all_clocks\]} [read $sdc] -> clock_hold_ps]} {
+    error "shift_hold: no hold uncertainty of all clocks in constraints/shift.sdc"
+}
+close $sdc
+set_clock_uncertainty -hold [expr {$clock_hold_ps + $sync_hold_extra_ps}] $sync_pins
+puts "shift_hold: [llength $sync_pins] synchronizer capture pins with $sync_hold_extra_ps ps more hold margin"
+
 set before [hold_row before]
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -digits 1 \
     -corner FF -format end > $out/shift_hold_before.rpt
@@ -56,7 +78,7 @@ report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -digit
     -corner FF -format end > $out/shift_hold_after.rpt
 
 set report [open $out/shift_hold.rpt w]
-puts $report "# flow/shift_hold.tcl: hold in shift at the placement estimate, margin $hold_margin_ps ps"
+puts $report "# flow/shift_hold.tcl: hold in shift at the placement estimate, margin $hold_margin_ps ps,\n#   $sync_hold_extra_ps ps more at [llength $sync_pins] synchronizer first stages"
 puts $report $before
 puts $report $after
 puts $report [format "cells_added     %d" [expr {[llength [$block getInsts]] - $cells_before}]]
