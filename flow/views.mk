@@ -62,6 +62,12 @@ views-update: $(VIEWS)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$
 # The sign-off run compares the committed views with these.
 signoff: views
 
+# Clock insertion and port timing of the models, as the integration notes quote them
+SUMMARY_VIEWS ?= views
+.PHONY: view-summary
+view-summary: $(SUMMARY_VIEWS)/$(DESIGN)_SS.lib $(SUMMARY_VIEWS)/$(DESIGN)_FF.lib flow/view_summary.py
+	python3 flow/view_summary.py $(SUMMARY_VIEWS)/$(DESIGN)_SS.lib $(SUMMARY_VIEWS)/$(DESIGN)_FF.lib
+
 # ------------------------------------------------------------------
 # LEF pin check
 # ------------------------------------------------------------------
