@@ -541,7 +541,15 @@ The shift feed is balanced at SS only, and in run 13 these paths missed hold by 
 session of its own after the tree stage (flow/shift_hold.tcl) therefore loads the shift SDC alone,
 repairs hold at SS and FF with the same margin, legalizes only new and resized cells, and writes the
 tree stage's database again. On run 13's tree database it took FF hold in shift from -6.7 ps to
-+10.0 ps with 683 cells, and in run 14 from -13.1 ps to +10.0 ps with 115 cells. In run 12 hold repair inserted 3,285 buffers, of which 2,082 padded
++10.0 ps with 683 cells, and in run 14 from -13.1 ps to +10.0 ps with 115 cells. Routing then
+took about 14 ps more from two lane 1 synchronizer inputs than from any other path in run 14 (-4.1 ps
+at FF in the sign-off), because launch and capture sit on different branches of the shift feed. The
+session therefore sets a hold uncertainty 20 ps above the shift SDC's on the clock pins of all 39
+synchronizer first stages (sync_hold_extra_ps), so that repair leaves them 30 ps at the estimate.
+A pin uncertainty replaces the clock's in OpenSTA, so the session reads the SDC's figure and adds to
+it, and the setting stays in this session alone.
+
+In run 12 hold repair inserted 3,285 buffers, of which 2,082 padded
 the macro data inputs for their late clock, 604 the scan paths between neighbours on different clock
 leaves, and 408 the lane inputs. With the macro clock drivers built before repair, run 13's tree stage
 inserted 1,830 hold buffers, and run 14's, with the margin of 10 ps, 2,740.
@@ -562,10 +570,12 @@ now belong to the stitch and the tree stage.
 Every macro has its pins as 24 nm M4 stubs on its west edge. The floorplan puts them on M4 tracks
 and the macro's west edge 6 nm past an M5 track (section 4.2). In run 12 they lay between tracks, and
 the router found 779 pins off its grid, could not reach three pins of the tap store (DRT-0255), and
-lost the connection of a macro net after its first iteration (DRT-0206). Detailed routing runs six
-iterations. In run 12 the markers fell from 36,475 after the first to 45 after the sixth and then
-stayed near 41, while each further pass took about 5 minutes. All but one of run 12's 43 markers lay
-on the trunk's repair nets at double width.
+lost the connection of a macro net after its first iteration (DRT-0206). In run 12 the markers fell
+from 36,475 after the first iteration to 45 after the sixth and then stayed near 41, while each
+further pass took about 5 minutes. All but one of run 12's 43 markers lay on the trunk's repair nets
+at double width. Detailed routing ran six iterations from then on, and in run 14 that limit stopped
+it at 78, 7, 5 and 5 markers after its third to sixth, all five at the M3 landings of M2-to-M5
+supply via stacks. It now runs up to sixteen iterations and ends by itself once none is left.
 
 The routed ECO stage extracts the detailed routes with the kit's rcx rules (one process corner, so
 one extraction serves SS, TT and FF) in a session of its own (flow/route_extract.tcl), because a
