@@ -150,15 +150,15 @@ insertion of each clock is given below from the clock tree arcs of the Liberty m
 (min_clock_tree_path and max_clock_tree_path, rising edge), from the clock pin to the register clock
 pins.
 
-.. table:: Clock insertion from the pin, rising edge (run 14 Liberty models)
+.. table:: Clock insertion from the pin, rising edge (run 15 Liberty models, make view-summary)
 
    ==========  ===========  ===========  ===========  ===========
    Clock       SS min (ps)  SS max (ps)  FF min (ps)  FF max (ps)
    ==========  ===========  ===========  ===========  ===========
-   core_clk    204.8        259.0        136.0        181.5
-   lane_clk0   91.7         106.7        59.2         70.7
-   lane_clk1   93.9         107.6        60.5         70.5
-   lane_clk2   98.2         115.0        63.9         77.1
+   core_clk    204.8        257.9        136.1        179.4
+   lane_clk0   91.9         106.2        59.3         70.0
+   lane_clk1   93.5         107.9        60.3         70.8
+   lane_clk2   97.9         113.4        63.8         75.5
    ==========  ===========  ===========  ===========  ===========
 
 The minimum carries the early derate of 0.95 and the maximum the late derate of 1.05. The models count
@@ -187,29 +187,29 @@ The models give each input a setup and a hold constraint and each output a delay
 rising edge of the clock at its pin, so the insertion above is part of each figure. The worst
 constraints of each input group are listed below.
 
-.. table:: Input constraints at the pins (run 12 Liberty models)
+.. table:: Input constraints at the pins (run 15 Liberty models, make view-summary)
 
    ===============================  ==========  ==============  =============  ==============  =============
    Ports                            Clock       SS setup (ps)   SS hold (ps)   FF setup (ps)   FF hold (ps)
    ===============================  ==========  ==============  =============  ==============  =============
-   lane0_data, lane0_marker         lane_clk0   71.5            -16.1          19.0            12.1
-   lane1_data, lane1_marker         lane_clk1   68.6            -14.4          17.0            13.0
-   lane2_data, lane2_marker         lane_clk2   103.2           -24.1          27.5            8.0
-   cfg_data, cfg_valid              core_clk    -7.2            227.7          -43.4           167.7
+   lane0_data, lane0_marker         lane_clk0   93.5            -23.1          27.3            9.2
+   lane1_data, lane1_marker         lane_clk1   94.2            -26.3          27.7            7.0
+   lane2_data, lane2_marker         lane_clk2   112.7           -28.3          33.0            6.8
+   cfg_data, cfg_valid              core_clk    87.0            149.4          23.1            120.5
    ===============================  ==========  ==============  =============  ==============  =============
 
-The lane window of 40 ps to 360 ps therefore leaves at least 27 ps of hold margin (lane 1 at FF) and 337
-ps of setup margin (lane 2 at SS). The configuration inputs must be held well after the core_clk edge at
+The lane window of 40 ps to 360 ps therefore leaves at least 30.8 ps of hold margin (lane 0 at FF) and
+327.3 ps of setup margin (lane 2 at SS). The configuration inputs must be held well after the core_clk edge at
 the pin, because the slice's registers see that edge after its insertion. The output delays at the
 smallest load of the tables (2.88 fF) are listed below.
 
-.. table:: Output delays at the pins (run 12 Liberty models)
+.. table:: Output delays at the pins (run 15 Liberty models, make view-summary)
 
    ===============================  ==========  ==============  ==============
    Ports                            Clock       SS (ps)         FF (ps)
    ===============================  ==========  ==============  ==============
-   sym_data, sym_valid, sym_type    core_clk    410.9 to 501.9  265.1 to 300.3
-   cfg_ready                        core_clk    615.9 to 619.3  388.9 to 392.3
+   sym_data, sym_valid, sym_type    core_clk    353.3 to 467.0  229.1 to 279.8
+   cfg_ready                        core_clk    380.5 to 383.0  248.1 to 248.4
    ===============================  ==========  ==============  ==============
 
 scan_out has no arc in the models, because scan_en holds it at 0 in functional mode.
