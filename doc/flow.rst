@@ -504,24 +504,25 @@ The figures are estimates with every clock wire on M5. The insertion and skew of
 tap and per gate, at SS and FF, are measured on the final database by the project's clock check,
 which the verification plan describes.
 
-The clock check measured the trees of run 13 on its detailed-routed database, extracted, as listed
-below.
+The clock check measured the trees of run 15 on its detailed-routed database, extracted, as listed
+below (build/kkrx_slice/checks/clocks_*.rpt of make signoff).
 
-.. table:: Clock insertion and skew of run 13 at SS (routed, extracted)
+.. table:: Clock insertion and skew of run 15 at SS (routed, extracted)
 
    =========================  ==========  ==========  ==========
    Domain                     Min (ps)    Max (ps)    Skew (ps)
    =========================  ==========  ==========  ==========
-   core_clk, func             240.5       297.0       56.5
-   scan_clk, shift            239.6       296.1       56.5
-   lane_clk0                  119.5       125.3       5.8
-   lane_clk1                  118.1       122.8       4.7
-   lane_clk2                  129.2       135.5       6.3
+   core_clk, func             233.9       274.6       40.6
+   scan_clk, shift            233.1       273.8       40.6
+   lane_clk0                  115.9       122.2       6.3
+   lane_clk1                  118.6       124.7       6.1
+   lane_clk2                  126.9       134.0       7.1
    =========================  ==========  ==========  ==========
 
-At FF core_clk lies between 152.3 and 197.5 ps. The shift feed is balanced against the taps at SS
-only, and at FF the lane registers arrive about 41 ps before the core's synchronizers in shift, which
-leaves the hold misses of the run 13 record.
+At FF core_clk lies between 153.0 and 189.9 ps (skew 36.9 ps). Run 13 had read 240.5 to 297.0 ps at
+SS (skew 56.5 ps) before the gate split. The shift feed is balanced against the taps at SS only, and
+at FF the lane registers arrive up to about 32 ps before the core's synchronizers in shift (run 14's
+worst path), which the shift hold session covers with its extra synchronizer margin (section 7.3).
 
 7.3 Timing repair
 -----------------
@@ -605,8 +606,9 @@ other empty cell, on a via that does not resolve, and on a cut layer without sha
 ==========
 
 The figures of every run, and a record of each run that decided something, are kept in runs/
-(runs.rst). The outline, macro, grid and clock figures of sections 4, 5 and 7 are those of run 13
-unless a table names another run.
+(runs.rst). The outline, macro and grid figures of sections 4 and 5 are those of run 13 unless a
+table names another run; the outline, macros and grid are unchanged since. The routed clock figures
+of section 7.2 are those of run 15.
 
 10. Floorplan check
 ===================

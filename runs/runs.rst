@@ -33,6 +33,7 @@ iteration.
    12   9d35cba  24    gds            41.4      0.00      -14.0      0         43     34,503      124,065  13.6%
    13   d7a2478  24    gds            6.4       0.00      -12.8      0         0      34,504      116,527  14.6%
    14   d7a2478  24    gds            9.8       0.00      -4.1       0         5      34,504      116,892  13.6%
+   15   d7a2478  24    gds            6.6       0.00      5.2        0         0      34,504      116,892  13.6%
    ===  =======  ====  =============  ========  ========  =========  ========  =====  ==========  =======  =====
 
 The cells are those after synthesis for runs that stop there, and those after placement without
@@ -52,13 +53,16 @@ taps otherwise. Hold was not reported before run 06. The records are:
 - 11-closure-run-13.rst: the closure rebuild, its clock tree trials, the routed ECO and the whole
   sign-off (run 13)
 - 12-clean-checkout-run-14.rst: make signoff as one command from a clean checkout (run 14)
+- 13-release-run-15.rst: make signoff from a clean checkout with both open items closed, the
+  record and the release sign-off (run 15)
 
 Run 11 is a trial of the clock tree and global routing stages on the placed database of run 10,
 with the old chain order, and its slack is that of two scan_in paths. Run 12 rebuilt everything;
 its slack is that of the ECO stage on global routing estimates, and the sign-off figures of its
-final database are in its record. The slack of runs 13 and 14 is the flow's own extraction after the routed ECO
-(setup func SS), and their hold the worst of both modes (shift FF). The picture place.png shows the placed design of run 10 and
-layout.png the final layout of run 14, both with the power grid left out, and drop_map.png the
-static drop of run 14's sign-off. Run 13's sign-off gave no drop map, because its ir check stopped
+final database are in its record. The slack of runs 13 to 15 is the flow's own extraction after the routed ECO
+(setup func SS), and their hold the worst of both modes (shift FF in runs 13 and 14, func FF in run
+15). The picture place.png shows the placed design of run 10 and
+layout.png the final layout of run 15, both with the power grid left out, and drop_map.png the
+static drop of run 15's sign-off (``make drop-map``). Run 13's sign-off gave no drop map, because its ir check stopped
 on the fault of the port flop names described in the run 14 record. They are made from the
 stages' pictures by ``make runs/place.png`` and ``make runs/layout.png``.
