@@ -20,6 +20,8 @@ fail() {
 }
 
 mkdir -p "$build" "$(dirname "$report")"
+# The commit is read before the old report is removed, which would make a committed one look changed.
+commit=$(git describe --always --dirty 2> /dev/null || echo unknown)
 rm -f "$report"
 
 # ------------------------------------------------------------------
@@ -55,7 +57,7 @@ else
     timeout 300 taskset -c "${cpus%%[-,]*}" "$build/obj/bench" +test=occupancy +period_ns=0.8 \
         > "$log" 2>&1 || status=$?
     [ "$status" -eq 0 ] || fail "the simulation ended with status $status (log in $log)"
-    source_name="tb/kkrx_slice_tb.sv +test=occupancy at commit $(git describe --always --dirty 2> /dev/null || echo unknown)"
+    source_name="tb/kkrx_slice_tb.sv +test=occupancy at commit $commit"
 fi
 
 # ------------------------------------------------------------------
