@@ -70,7 +70,7 @@ Each signal pin is 0.084 x 0.024 um on M4 at the west and east edges, or 0.024 x
 north edge, on a pitch of 0.48 um. The pin groups are listed below, with the centre of the first and the
 last pin of each group measured from the lower left corner of the die.
 
-.. table:: Pin map (run 14 abstract, the same as that of run 12)
+.. table:: Pin map (run 15 abstract, the same as those of runs 12 and 14)
 
    ==========================  =====  =====  =======================  ===========================
    Pins                        Edge   Layer  Position (um)            Function
@@ -106,7 +106,7 @@ last pin of each group measured from the lower left corner of the die.
 Bit 0 of each bus is its lowest pin, and the bits rise northwards on a pitch of 0.48 um. Each lane word
 is split around its clock, marker and reset pins, with bits 15:0 below them and bits 31:16 above.
 ``make check-lef-pins`` reads the abstract back and compares each pin (name, direction, use, layer and
-shape) with the final database. On run 14 it found the 197 ports equal.
+shape) with the final database. On run 15 it found the 197 ports equal.
 
 4. Supply
 =========
@@ -115,14 +115,14 @@ The supply pins are the slice's M8 straps, which run east-west over the whole co
 375.84 um. There are nine of each net, 1.6 um wide, on a pitch of 10.8 um. The lowest VSS strap starts
 at y 2.28 um and the lowest VDD strap at y 4.28 um. The chip joins them from its M9 straps, which run
 north-south over the slice. All cells and macros are joined to these pins by the slice's grid, in which
-the sign-off found no shape cut off on run 12.
+the sign-off found no shape cut off on run 15.
 
 The slice's drop is judged with the chip's M9 straps assumed at a pitch of 20 um for each net, VDD at
 x = 5 + 20k um and VSS at x = 15 + 20k um from the west die edge. Each rail is then fed at 171 points,
 the crossings of those straps with its nine M8 pins. The phase of the chip straps is not fixed yet. A
 different phase moves the feed points along the M8 pins and can change the drop near the macros.
 
-.. table:: Static drop of the slice alone (whole sign-off of run 14)
+.. table:: Static drop of the slice alone (whole sign-off of run 15)
 
    ======  ==============  ===================  ================================
    Rail    Drop            Limit                Worst place
@@ -134,8 +134,8 @@ different phase moves the feed points along the M8 pins and can change the drop 
 The figures assume ideal supplies at the feed points, the SS corner, the testbench workload in
 functional mode, and the macros at 4 mW for each 1R1W macro and 3 mW for each single-port macro.
 Both rails meet the limit. The requirement shares the 3% between the levels. The slice was designed
-for 1.5%, and the chip grid and bumps must stay within what is left, which is 1.65% at the run 14
-figures.
+for 1.5%, and the chip grid and bumps must stay within what is left, which is 1.65% at the run 15
+figures (the same as run 14's).
 
 5. Clocks
 =========
@@ -163,13 +163,13 @@ pins.
 
 The minimum carries the early derate of 0.95 and the maximum the late derate of 1.05. The models count
 no driving cell at the clock pins. The slice's clock check drives each port with a BUFx4 and applies the
-late derate to all sinks, and on the final database of run 14 it read 233.8 to 275.8 ps for
-core_clk at SS (skew 41.9 ps), within the 350 ps limit and the 300 ps target. The lane inputs count
+late derate to all sinks, and on the final database of run 15 it read 233.9 to 274.6 ps for
+core_clk at SS (skew 40.6 ps), within the 350 ps limit and the 300 ps target. The lane inputs count
 from their lane clock at the pin, so the die-to-die receiver needs no balance against the lane trees.
 
 scan_clk has no arc in the models, which are written in functional mode only. In shift it takes the core
 tree through the clock mux beside the pins, with no port buffer, and its insertion at SS was 233.1 to
-275.0 ps on the same database.
+273.8 ps on the same database.
 
 5.2 Lane clocks
 ---------------
@@ -302,7 +302,7 @@ test_mode and scan_en must be held at 0 in functional mode. In scan shift both a
 core clock mux then passes scan_clk, each lane clock mux passes the core tree, the reset synchronizers
 are bypassed, and the scan flops take their scan inputs. The chains are listed below.
 
-.. table:: Scan chains (final netlist of run 14)
+.. table:: Scan chains (final netlist of run 15)
 
    ===========  ==================  ===================  ========  ==========
    Chain        Input               Output               Flops     Inverting
@@ -315,9 +315,9 @@ The chains shift at 100 MHz on scan_clk (10 ns) with a tester budget of 2 ns eac
 scan_out. The scan flops are SDFH cells, whose output is QN, so a chain inverts once at each flop. A
 lockup latch (DLLx1, named scan_lockup_*) stands wherever a chain passes from one clock tree to another,
 21 in all, and these add no shift cycle. scan_out is gated by scan_en and stays 0 in functional mode.
-The scan shift simulation of the run 14 final netlist shifted a pattern through all eight chains and
-passed. Hold in shift mode misses by 4.1 ps at FF at two synchronizer inputs of lane 1 in run 14, which
-is listed as open.
+The scan shift simulation of the run 15 final netlist shifted a pattern through all eight chains and
+passed. Hold in shift mode is met at every corner of run 15's sign-off (worst +5.2 ps at FF), and the
+synchronizer inputs, which missed by 4.1 ps in run 14, hold at least +17.4 ps at FF.
 
 With test_mode at 1 and scan_en at 0 the whole slice runs on scan_clk. Only the shift mode is signed off
 in test, and capture timing is not judged.
@@ -325,26 +325,28 @@ in test, and capture timing is not judged.
 10. Status of the views
 =======================
 
-``make views`` was run twice on the final database of run 12, with 8 and then 4 threads a session. With
-4 threads it took 13 minutes, of which each timing view took 200 s to 215 s, each SDC about 65 s and the
-abstract 19 s. The results are listed below.
+``make views`` ran inside ``make signoff`` on the final database of run 15, with 4 threads a session.
+Each timing view took 136 s to 152 s, each SDC 52 s and the abstract 14 s. The abstract is the same
+file as run 14's, and the three models were committed from this build. The results are listed below.
 
-.. table:: Runs on the views of run 12
+.. table:: Runs on the views of run 15, and earlier runs where named
 
    ======================================  ======================================================
    Item                                    Result
    ======================================  ======================================================
-   the two runs of make views              LEF, Liberty, netlists and SDC equal byte for byte,
-                                           SPEF equal apart from its date line
-   SPEF against the sign-off extraction    equal at SS and FF apart from the date line
-   setup at SS in the SS timing session    -16.97 ps, as in the whole sign-off (-17.0 ps)
-   make check-lef-pins                     PASS, 197 ports equal
+   make check-lef-pins                     PASS, 197 ports equal (run 15)
    make check-lef-pins-bad                 the check fails on a missing LEF and on a LEF with
-                                           sym_valid moved by 0.48 um
-   signoff rebuilt on these views          PASS, the abstract and the three models
+                                           sym_valid moved by 0.48 um (run 12)
+   signoff rebuilt on these views          PASS, the abstract and the three models (record run
+                                           of run 15)
+   two runs of make views                  LEF, Liberty, netlists and SDC equal byte for byte,
+                                           SPEF equal apart from its date line (run 12, with 8
+                                           and 4 threads); not repeated on run 15
+   SPEF against the sign-off extraction    equal at SS and FF apart from the date line (run 12);
+                                           not repeated on run 15
    timing of the views at the chip top     not run
    models against flat timing              not compared
    ======================================  ======================================================
 
-The slice is not signed off. Setup at SS, hold at FF in both modes, slew, routing and drop are open on
-run 12, each listed with its figure in the sign-off's pending list, and the views carry those misses.
+The slice is signed off: the release sign-off of run 15 (commit 112500e) ended in SIGNOFF PASS with
+nothing open, and the views above are those of that build.

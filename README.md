@@ -13,60 +13,68 @@ repository.
 ## Targets and results
 
 The table below compares the requirement's targets with the latest measured figures. Each figure
-names the run (runs/) or check that produced it. Run 14 is `make signoff` run once as a single
-command from a clean checkout of commit 528b48f (RTL of commit d7a2478), with an empty build folder.
-The slice is implemented flat, as one level, so its timing is flat. The design is **not signed
-off**: see Status.
+names the run (runs/) or check that produced it. Run 15 is `make signoff` run once as a single
+command from a clean checkout of commit fd08922 (RTL of commit d7a2478), with an empty build folder;
+the release sign-off then ran on the same build at commit 112500e, whose only changes after
+fd08922 are the committed views of run 15, the emptied pending list and documents (no stage reran).
+The slice is implemented flat, as one level, so its timing is flat. The design is
+**signed off**: the release sign-off ended in SIGNOFF PASS with nothing open (see Status).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Timing at sign-off, func and shift, SS/TT/FF, extracted | no negative slack | setup met in every mode and corner (func SS +9.8 ps); hold met except shift FF -4.1 ps at 2 endpoints (func FF +2.8 ps) | whole sign-off of run 14 |
-| Flow's own extracted timing after the routed ECO | +5 ps margin | setup func SS +9.8 ps; hold func FF +2.8 ps, shift FF -4.1 ps | run 14, route_eco.rpt |
-| Routed design | no overflow, no router marker, no DRC | global route 0 overflow (18.8% used); 5 router markers (M3 spacing to supply via stacks); deck DRC passed; lvs passed | run 14 |
-| core_clk insertion and skew at SS | 350 ps and 80 ps (targets 300 and 60) | 233.8 to 275.8 ps, skew 41.9 ps | make check-clocks on run 14's final database, extracted |
-| scan_clk in shift at SS | 350 ps and 80 ps | 233.1 to 275.0 ps, skew 41.9 ps | same |
-| Lane trees at SS | 350 ps, 80 ps (plan 100 ps) | 115.8 to 136.2 ps, skew at most 8.6 ps | same |
-| Clock-pin slew | sign-off limit | met at every corner | whole sign-off of run 14 (clocks) |
-| Gray pointer buses, SS and FF | 600 ps, 200 ps spread | at most 171.2 ps and 48.8 ps at SS, 83.1 ps and 21.5 ps at FF | make check-gray on run 14's final database (runs/gray_SS.rpt, runs/gray_FF.rpt) |
-| No path from an input port to an output port | none in func or shift | 0 paths in func and in shift | make check-ports on run 14's final database |
+| Timing at sign-off, func and shift, SS/TT/FF, extracted | no negative slack | met in every mode and corner: setup func SS +6.6 ps, hold func and shift FF +5.2 ps | whole sign-off of run 15 |
+| Flow's own extracted timing after the routed ECO | +5 ps margin | setup func SS +6.6 ps; hold func FF +5.2 ps, shift FF +5.6 ps | run 15, route_eco.rpt |
+| Routed design | no overflow, no router marker, no DRC | global route 0 overflow (18.8% used); 0 router markers; deck DRC passed; lvs passed | run 15 |
+| core_clk insertion and skew at SS | 350 ps and 80 ps (targets 300 and 60) | 233.9 to 274.6 ps, skew 40.6 ps | make check-clocks on run 15's final database, extracted |
+| scan_clk in shift at SS | 350 ps and 80 ps | 233.1 to 273.8 ps, skew 40.6 ps | same |
+| Lane trees at SS | 350 ps, 80 ps (plan 100 ps) | 115.9 to 134.0 ps, skew at most 7.1 ps | same |
+| Clock-pin slew | sign-off limit | met at every corner | whole sign-off of run 15 (clocks) |
+| Gray pointer buses, SS and FF | 600 ps, 200 ps spread | at most 205.4 ps and 63.1 ps at SS, 99.8 ps and 24.0 ps at FF | make check-gray on run 15's final database (runs/gray_SS.rpt, runs/gray_FF.rpt) |
+| No path from an input port to an output port | none in func or shift | 0 paths in func and in shift | make check-ports on run 15's final database |
 | Throughput | 2 symbols per cycle | 2.0 | testbench workload run |
 | LMS loop latency D | 16 cycles or less | 15 in both error modes | make check-latency |
-| Elastic buffers, worst start, 5 words of wander, 8 words of skew | never empty or full | 1 to 11 words in all three, no event | make check-occupancy (runs/occupancy.rpt) |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | signoff mutants |
-| Coverage | 90% lines and branches | 99.2% and 99.2% | signoff coverage |
-| SLVT share | 32% or less | 13.6% | make check-area on run 14's final database |
-| Outline | 4:1, 52% at start, die at most 35,518 um2 | 376.92 x 94.23 um (35,517 um2), 51.4% at start | run 14 |
-| Static IR drop | 3% per rail, fed at the M9 crossings | VDD 1.35% (8.5 mV), VSS 1.31% (8.2 mV), at the history macros (runs/drop_map.png) | whole sign-off of run 14 |
-| Four-state simulation of the gate netlist | no unknown control output | pass | make check-fourstate on run 14's final netlist |
-| Scan shift through all eight chains | pass | pass, 8 chains of 1,726 and 1,727 flops | make check-scan on run 14's final netlist |
+| Elastic buffers, worst start, 5 words of wander, 8 words of skew | never empty or full | 1 to 11 words in all three, no event | make check-occupancy at 112500e (runs/occupancy.rpt) |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | signoff mutants, run 15 |
+| Coverage | 90% lines and branches | 99.4% and 99.3% | signoff coverage, run 15 |
+| SLVT share | 32% or less | 13.6% | make check-area on run 15's final database |
+| Outline | 4:1, 52% at start, die at most 35,518 um2 | 376.92 x 94.23 um (35,517 um2), 51.4% at start | run 15 |
+| Static IR drop | 3% per rail, fed at the M9 crossings | VDD 1.35% (8.5 mV), VSS 1.31% (8.2 mV), at the history macros (runs/drop_map.png) | whole sign-off of run 15 |
+| Power | figure only | 102.06 mW | whole sign-off of run 15 (power) |
+| Four-state simulation of the gate netlist | no unknown control output | pass | make check-fourstate on run 15's final netlist |
+| Scan shift through all eight chains | pass | pass, 8 chains of 1,726 and 1,727 flops | make check-scan on run 15's final netlist |
 | Noise-free symbol errors | none (model) | Y none; X floor 1.3e-2 in the model at 24 taps | datapath specification, section 4.2 |
 | Rotation tracking | fast rotation | 112 krad/s in the model | LMS loop specification |
-| Signal routing | M1 to M7 | M2 to M7 routed, M1 for pins | run 14 |
-| Whole sign-off, func and shift | SIGNOFF PASS | SIGNOFF FAIL, 26 checks passed; failed routing (5 markers) and slack (shift FF hold), both now listed in signoff/pending; rebuilt (views of run 13, since replaced by those of run 14) and record (a new power figure) | whole sign-off of run 14 |
+| Signal routing | M1 to M7 | M2 to M7 routed, M1 for pins | run 15 |
+| Whole sign-off, func and shift | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, nothing open; not applicable: lock (no locked copy to compare beside the clone; `signoff lock` in the working tree passed), frozen, antenna (no antenna rules in the kit), levels (one level) | `signoff run --release` on run 15 at 112500e |
 
 ## Status
 
-Done: the specification and review table, the reference model, the full RTL at full size (frozen,
-with one change listed below), the self-checking testbench (12 runs, all passing on the RTL), the
-constraints of both modes, and the flow from synthesis to GDS with the hand-off views. `make
-signoff` ran once as a single command from a clean checkout (run 14, runs/12-clean-checkout-run-14.rst).
-Its stages took about 4 hours 10 minutes, the views 16 minutes and its sign-off 60 minutes, on a machine about twice as
-slow as that of run 13, and it ended with SIGNOFF FAIL after 6 hours 28 minutes in all. The clock trees, the grid and drop, slew,
-parasitics, power, DRC and LVS pass, and every own check passes on the final database.
+Release 1.0 is commit 112500e. `make signoff` ran once as a single command from a clean
+checkout of fd08922 with an empty build folder (run 15, runs/13-release-run-15.rst): its stages took
+1 hour 58 minutes, the views 9 minutes, its sign-off about 50 minutes and the own checks after it
+about 6 minutes, 3 hours 8 minutes (11,260 s) in all on this machine. Its sign-off failed only on its own bookkeeping: the two pending rows had
+nothing left under them, the committed models were run 14's, and the power figure was not yet
+recorded. The models of run 15 were then committed and the pending list emptied; at that commit
+the build reran nothing. `signoff run --record` on that build ended in SIGNOFF PASS and wrote
+runs/signoff.csv, and `signoff run --release` at 112500e ended in SIGNOFF PASS with 30 checks passed and nothing open, after
+32 minutes. `make views` then rebuilt nothing and its LEF pin check passed.
 
-Open, each listed in signoff/pending with its figure and attempts:
+Closed in run 15, with nothing left in signoff/pending:
 
-- hold in shift at FF, -4.1 ps at two synchronizer inputs of lane 1, which the routed wires took
-  below the 10 ps margin of the tree stage's shift repair
-- five router markers (M3 spacing between signal wires and supply via stacks), which the last two
-  router iterations did not move
+- hold in shift at FF (-4.1 ps in run 14 at two lane 1 synchronizer inputs): the shift hold session
+  now leaves 20 ps more margin at the 39 synchronizer first stages, and these inputs hold +17.4 ps
+  or more at FF; the worst hold of both modes is +5.2 ps
+- the five router markers of run 14: the router ended with none after its sixth iteration. It was
+  not shown why they did not recur beyond the changed routes; a scripted rip-up step for such a
+  marker was not written
 
-The routed ECO repairs setup by threshold swaps only, because its incremental detailed route after
-new buffers did not complete (runs/11-closure-run-13.rst and the flow document, section 8). The
-record check needs one whole run with `--record`, which writes the new power figure. The release
-run has not been made. The noise-free X symbol error floor of the reconstruction at 2 samples per
-symbol and the supported rotation rate of 112 krad/s are properties of the design, stated in the
-datapath and LMS loop specifications and in the design review.
+Not done or not judged: the routed ECO repairs setup by threshold swaps only, because its
+incremental detailed route after new buffers did not complete (runs/11-closure-run-13.rst and the
+flow document, section 8); the views were not timed at a chip top, nor the models compared with flat
+timing; the six memory macros have no layout in the kit and are empty cells in the GDS. The
+noise-free X symbol error floor of the reconstruction at 2 samples per symbol and the supported
+rotation rate of 112 krad/s are properties of the design, stated in the datapath and LMS loop
+specifications and in the design review.
 
 ## RTL freeze
 
@@ -104,7 +112,8 @@ SLVT share, elastic-buffer occupancy, port-to-port paths), `make check-scan` (sc
 of a gate netlist), `make check-fourstate` (four-state simulation of the RTL, or of a gate netlist
 with NETLIST=file), `make check-floorplan` and `make check-lef-pins`; each has a `-bad` target that
 shows it failing on a bad input. `make views` builds the hand-off views from the final database
-(doc/integration.rst), and `make drop-map` draws the static drop of a sign-off run. `python3 model/slice.py` runs the reference model, and
+(doc/integration.rst), `make view-summary` prints the clock insertion and port timing of the
+committed models, and `make drop-map` draws the static drop of a sign-off run. `python3 model/slice.py` runs the reference model, and
 `python3 model/make_vectors.py` rewrites the testbench vectors.
 
 ## Contents
