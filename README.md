@@ -16,7 +16,8 @@ The table below compares the requirement's targets with the latest measured figu
 names the run (runs/) or check that produced it. Run 15 is `make signoff` run once as a single
 command from a clean checkout of commit fd08922 (RTL of commit d7a2478), with an empty build folder;
 the release sign-off then ran on the same build at commit 112500e, whose only changes after
-fd08922 are the committed views of run 15, the emptied pending list and documents (no stage reran).
+fd08922 are the committed views of run 15, the emptied pending list, runs/signoff.csv, the new
+`make view-summary` script and documents; no stage's inputs changed, and no stage reran.
 The slice is implemented flat, as one level, so its timing is flat. The design is
 **signed off**: the release sign-off ended in SIGNOFF PASS with nothing open (see Status).
 
