@@ -111,7 +111,9 @@ if {$slvt_share > $slvt_limit} {
 } else {
     set verdict [format "PASS, SLVT on %.1f %% of instances, utilization %.1f %%" $slvt_share $utilization]
 }
-set verdict "area check: $verdict (pending key $pending_key)"
+# A miss names the row that lists it in signoff/pending while it is open.
+if {[string match FAIL* $verdict]} { append verdict " (pending key $pending_key)" }
+set verdict "area check: $verdict"
 puts $file "\n$verdict"
 close $file
 puts $verdict

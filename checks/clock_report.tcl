@@ -381,7 +381,9 @@ if {[llength $unclocked]} {
 } else {
     set verdict "PASS, $plan_note"
 }
-set verdict "clock check $mode $corner: $verdict (pending key $pending_key)"
+# A miss names the row that lists it in signoff/pending while it is open.
+if {[string match FAIL* $verdict]} { append verdict " (pending key $pending_key)" }
+set verdict "clock check $mode $corner: $verdict"
 puts $file "\n$verdict"
 close $file
 puts $verdict

@@ -198,7 +198,9 @@ if {[llength $misses]} {
     set verdict [format "PASS, %d buses within %s ps and %s ps, largest %s ps and %s ps" [dict size $summary] \
         $delay_limit $spread_limit [lindex $largest_delay 3] [lindex $largest_spread 4]]
 }
-set verdict "gray check $corner: $verdict (pending key $pending_key)"
+# A miss names the row that lists it in signoff/pending while it is open.
+if {[string match FAIL* $verdict]} { append verdict " (pending key $pending_key)" }
+set verdict "gray check $corner: $verdict"
 puts $file "\n$verdict"
 close $file
 puts $verdict

@@ -86,7 +86,7 @@ for mode in folded-modulus decision-directed; do
 done
 
 if [ "$result" = PASS ]; then
-    echo "latency check: PASS, D within $limit cycles in both error modes (pending key $key)"
+    echo "latency check: PASS, D within $limit cycles in both error modes"
 else
     echo "latency check: FAIL, D above $limit cycles or never seen (pending key $key)"
     exit 1

@@ -107,7 +107,7 @@ grep -q "^BENCH PASS" "$log" || misses+=("the run did not end in BENCH PASS")
 # ------------------------------------------------------------------
 
 if [ ${#misses[@]} -eq 0 ]; then
-    summary="occupancy check: PASS, 3 buffers between 1 and 15 words with no event (pending key $key)"
+    summary="occupancy check: PASS, 3 buffers between 1 and 15 words with no event"
 else
     summary="occupancy check: FAIL, $(printf '%s; ' "${misses[@]}" | sed 's/; $//') (pending key $key)"
 fi

@@ -480,7 +480,9 @@ It changes only the clearing of a quotient that the division shifts out in full.
                                          starts again on the new streams
    ====================================  =================================================================
 
-The gate-level runs of the signoff command were not made.
+The runs above were made on the RTL only. The gate-level check of the signoff command ran in the
+release sign-off of run 15 (commit 112500e) and passed: every run of the testbench passed on the
+synthesized netlist and on the final netlist, each from three random starts and from all ones.
 
 5. Own checks
 =============
@@ -491,7 +493,8 @@ logic paths between ports. Six scripts in checks/ measure them, and the make fra
 checks/checks.mk runs them. Each script writes a report with aligned columns that ends in
 one verdict line, and exits with an error on a miss. It also exits with an error whenever it cannot
 run, for example on a missing database, a sink without a rising clock arrival, a bus that is not
-found or a figure that cannot be read. Every verdict line names the pending key of its check.
+found or a figure that cannot be read. A failing verdict line names its pending key, the key under which signoff/pending lists the miss while it
+is open. A passing line names none.
 
 5.1 Targets
 -----------
