@@ -194,13 +194,19 @@ patch   = "tests/cases/fault_start_fill.patch"
 command = "make check-occupancy"
 says    = "occupancy check: FAIL"
 
-# Only func is judged, because scan_clk in shift misses its insertion limit on the clean design
-# (clock_budget in signoff/pending).
+# The same delayed sink is judged in each mode, each in a run of its own.
 [[fault]]
 name    = "clock_sink_delayed"
 build   = "env CASE_ODB=build/kkrx_slice/final.odb CASE_OUT=build/kkrx_slice/final.odb CASE_CELL='u_lane1.u_sync_write_pointer.stage1[0]' CASE_PIN=CLK openroad -exit -no_init -threads 1 tests/cases/delay_chain.tcl"
 command = "make check-clocks CLOCK_MODES=func"
 says    = "clock check func SS: FAIL"
+needs   = ["build/kkrx_slice/final.odb"]
+
+[[fault]]
+name    = "clock_sink_delayed_shift"
+build   = "env CASE_ODB=build/kkrx_slice/final.odb CASE_OUT=build/kkrx_slice/final.odb CASE_CELL='u_lane1.u_sync_write_pointer.stage1[0]' CASE_PIN=CLK openroad -exit -no_init -threads 1 tests/cases/delay_chain.tcl"
+command = "make check-clocks CLOCK_MODES=shift"
+says    = "clock check shift SS: FAIL"
 needs   = ["build/kkrx_slice/final.odb"]
 
 [[fault]]
