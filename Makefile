@@ -126,7 +126,7 @@ $(BUILD)/place.odb: $(BUILD)/place.stamp
 	@cat $(BUILD)/place.rpt
 
 $(BUILD)/cts.stamp: $(BUILD)/place.odb FORCE
-	$(call stamp,cts,$< flow/cts.tcl flow/shift_hold.tcl $(LOAD) constraints/shift.sdc,$(call settings_hash,$(KIT)|Placement|Clock tree))
+	$(call stamp,cts,$< flow/cts.tcl flow/shift_hold.tcl flow/hold_margins.tcl $(LOAD) constraints/shift.sdc,$(call settings_hash,$(KIT)|Placement|Clock tree))
 
 # Hold in shift is repaired in a session of its own, which writes the stage's database again.
 $(BUILD)/cts.odb: $(BUILD)/cts.stamp
@@ -153,7 +153,7 @@ $(BUILD)/route.odb: $(BUILD)/route.stamp
 route_eco: $(BUILD)/route_eco.odb
 
 $(BUILD)/route_eco.stamp: $(BUILD)/route.odb FORCE
-	$(call stamp,route_eco,$< flow/route_extract.tcl flow/route_eco.tcl flow/route_eco_apply.tcl flow/mode_timing.tcl $(LOAD) constraints/shift.sdc,$(call settings_hash,$(KIT)|Routing|Routed ECO))
+	$(call stamp,route_eco,$< flow/route_extract.tcl flow/route_eco.tcl flow/route_eco_apply.tcl flow/mode_timing.tcl flow/hold_margins.tcl $(LOAD) constraints/shift.sdc,$(call settings_hash,$(KIT)|Routing|Routed ECO))
 
 # Shift is timed in sessions of its own, before and after, and its rows join the stage's report.
 $(BUILD)/route_eco.odb: $(BUILD)/route_eco.stamp
@@ -164,7 +164,7 @@ $(BUILD)/route_eco.odb: $(BUILD)/route_eco.stamp
 	    TIMING_MODE=shift TIMING_PHASE=$$phase $(OPENROAD) -log $(BUILD)/mode_timing_$$phase.log \
 	        flow/mode_timing.tcl > /dev/null || exit 1; \
 	done
-	@cat $(BUILD)/route_eco.rpt
+	@cat $(BUILD)/route_eco.rpt $(BUILD)/route_eco_macro_hold.rpt
 
 # ------------------------------------------------------------------
 # Fill, GDS and feed points
@@ -178,7 +178,7 @@ gds:   $(BUILD)/final.gds
 PYTHON_EXE ?= python3
 
 $(BUILD)/eco.stamp: $(BUILD)/grt.odb FORCE
-	$(call stamp,eco,$< flow/eco.tcl $(LOAD),$(call settings_hash,$(KIT)|Placement|Clock tree|Routing))
+	$(call stamp,eco,$< flow/eco.tcl flow/hold_margins.tcl $(LOAD),$(call settings_hash,$(KIT)|Placement|Clock tree|Routing))
 
 $(BUILD)/eco.odb: $(BUILD)/eco.stamp
 	$(call openroad_stage,eco)

@@ -550,6 +550,16 @@ synchronizer first stages (sync_hold_extra_ps), so that repair leaves them 30 ps
 A pin uncertainty replaces the clock's in OpenSTA, so the session reads the SDC's figure and adds to
 it, and the setting stays in this session alone.
 
+The data and control pins of the six memory macros get 10 ps more hold margin in every hold repair
+(the tree stage, the shift session and the ECO after global routing), as a pin uncertainty on the
+macros' clock pins set in the same way (macro_hold_extra_ps, flow/hold_margins.tcl). The macros'
+timing views are typical only and give a hold constraint of 50 ps at every corner, which the
+derate on their cell delays does not touch, so the repair keeps a fifth of that constraint in hand.
+In run 15 the worst functional hold at FF (+5.2 ps in the sign-off) ended at a capture memory's
+wd_in pin. Each stage report gives the worst hold slack over the memory pins (macro_hold_ps), with
+the normal uncertainty, and the routed ECO lists it for both modes before and after the ECO
+(route_eco_macro_hold.rpt).
+
 In run 12 hold repair inserted 3,285 buffers, of which 2,082 padded
 the macro data inputs for their late clock, 604 the scan paths between neighbours on different clock
 leaves, and 408 the lane inputs. With the macro clock drivers built before repair, run 13's tree stage

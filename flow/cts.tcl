@@ -450,8 +450,11 @@ repair_timing -setup -skip_gate_cloning -repair_tns 100 -setup_margin $setup_mar
 # scan_en is freed for hold repair, so that the shift paths are repaired along with the
 # functional ones. Setup is repaired before, with scan_en held, because a shift path timed
 # at the functional period is not a real path.
+source flow/hold_margins.tcl
+add_hold_margin func [macro_pins clock] $macro_hold_extra_ps
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin_ps
+add_hold_margin func [macro_pins clock] 0
 set_case_analysis 0 [get_ports scan_en]
 
 detailed_placement
@@ -474,6 +477,7 @@ set report [open $out/cts.rpt w]
 puts $report [format "wns_ps          %.1f" [sta::worst_slack -max]]
 puts $report [format "tns_ps          %.1f" [sta::total_negative_slack -max]]
 puts $report [format "hold_ps         %.1f" [sta::worst_slack -min]]
+puts $report [format "macro_hold_ps   %.1f" [macro_hold_slack]]
 dict for {branch mean} $means { puts $report [format "%-15s %.1f" $branch $mean] }
 close $report
 report_design_area

@@ -54,8 +54,11 @@ report_worst_slack -min
 set old_masters [masters]
 global_route -start_incremental
 repair_timing -setup -skip_gate_cloning -repair_tns 100 -setup_margin $setup_margin_ps
+source flow/hold_margins.tcl
+add_hold_margin func [macro_pins clock] $macro_hold_extra_ps
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin_ps
+add_hold_margin func [macro_pins clock] 0
 set_case_analysis 0 [get_ports scan_en]
 legalize_changed $old_masters
 global_route -end_incremental -congestion_report_file $out/eco_congestion_repair.rpt
@@ -66,6 +69,7 @@ set report [open $out/eco.rpt w]
 puts $report [format "wns_ps          %.1f" [sta::worst_slack -max]]
 puts $report [format "tns_ps          %.1f" [sta::total_negative_slack -max]]
 puts $report [format "hold_ps         %.1f" [sta::worst_slack -min]]
+puts $report [format "macro_hold_ps   %.1f" [macro_hold_slack]]
 close $report
 
 write_db $out/eco.odb

@@ -42,5 +42,10 @@ foreach corner $eco_corners {
 }
 close $report
 
+source flow/hold_margins.tcl
+set report [open $out/route_eco_macro_hold.rpt a]
+puts $report [format "%-7s %-6s %8.1f" $phase $mode [macro_hold_slack]]
+close $report
+
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -digits 1 \
     -corner FF -format end > $out/route_eco_${mode}_${phase}_hold.rpt

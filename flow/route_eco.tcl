@@ -59,7 +59,9 @@ step_done read_spef
 # Timing before
 # ------------------------------------------------------------------
 
+source flow/hold_margins.tcl
 report_mode before
+set macro_hold_before [macro_hold_slack]
 step_done report_before
 
 # ------------------------------------------------------------------
@@ -268,6 +270,7 @@ step_done antennas_and_write
 define_process_corner -ext_model_index 0 X
 extract $out/route_eco.spef
 report_mode after
+set macro_hold_after [macro_hold_slack]
 step_done report_after
 
 # ------------------------------------------------------------------
@@ -295,4 +298,11 @@ puts $report ""
 puts $report [format "%-7s %-6s %-6s %9s %9s %8s %9s %6s" phase mode corner setup_wns setup_tns \
     hold_wns hold_tns slew]
 foreach line $lines { puts $report $line }
+close $report
+
+# Hold at the memory data pins, worst over the corners, apart from the rest
+set report [open $out/route_eco_macro_hold.rpt w]
+puts $report [format "%-7s %-6s %8s" phase mode hold_ps]
+puts $report [format "%-7s %-6s %8.1f" before $mode $macro_hold_before]
+puts $report [format "%-7s %-6s %8.1f" after $mode $macro_hold_after]
 close $report

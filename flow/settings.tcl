@@ -221,6 +221,9 @@ set hold_margin_ps         10
 # Extra hold margin in shift at the synchronizers' first stages, on top of the shift constraints'
 # hold uncertainty. Run 14 missed hold there by 4.1 ps after routing, from +10 ps.
 set sync_hold_extra_ps     20
+# Extra hold margin at the memory macros' data pins in every hold repair. Their timing views are
+# typical only, with a hold constraint of 50 ps at every corner, so a fifth of it is added.
+set macro_hold_extra_ps    10
 
 # ------------------------------------------------------------------
 # Routing

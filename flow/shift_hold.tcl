@@ -40,12 +40,9 @@ foreach cell [all_registers -cells] {
     }
 }
 if {[llength $sync_pins] == 0} { error "shift_hold: no synchronizer first stage found" }
-set sdc [open constraints/shift.sdc]
-if {![regexp -line {^set_clock_uncertainty -hold\s+([0-9.]+) \[all_clocks\]} [read $sdc] -> clock_hold_ps]} {
-    error "shift_hold: no hold uncertainty of all clocks in constraints/shift.sdc"
-}
-close $sdc
-set_clock_uncertainty -hold [expr {$clock_hold_ps + $sync_hold_extra_ps}] $sync_pins
+source flow/hold_margins.tcl
+add_hold_margin shift $sync_pins $sync_hold_extra_ps
+add_hold_margin shift [macro_pins clock] $macro_hold_extra_ps
 puts "shift_hold: [llength $sync_pins] synchronizer capture pins with $sync_hold_extra_ps ps more hold margin"
 
 set before [hold_row before]
@@ -74,14 +71,17 @@ check_placement -verbose
 estimate_parasitics -placement
 
 set after [hold_row after]
+add_hold_margin shift [macro_pins clock] 0
+set macro_hold [macro_hold_slack]
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -digits 1 \
     -corner FF -format end > $out/shift_hold_after.rpt
 
 set report [open $out/shift_hold.rpt w]
-puts $report "# flow/shift_hold.tcl: hold in shift at the placement estimate, margin $hold_margin_ps ps,\n#   $sync_hold_extra_ps ps more at [llength $sync_pins] synchronizer first stages"
+puts $report "# flow/shift_hold.tcl: hold in shift at the placement estimate, margin $hold_margin_ps ps,\n#   $sync_hold_extra_ps ps more at [llength $sync_pins] synchronizer first stages,\n#   $macro_hold_extra_ps ps more at the memory data pins"
 puts $report $before
 puts $report $after
 puts $report [format "cells_added     %d" [expr {[llength [$block getInsts]] - $cells_before}]]
+puts $report [format "macro_hold_ps   %.1f" $macro_hold]
 close $report
 
 write_db $out/cts.odb
