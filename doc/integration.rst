@@ -161,11 +161,12 @@ pins.
    lane_clk2   97.9         113.4        63.8         75.5
    ==========  ===========  ===========  ===========  ===========
 
-The minimum carries the early derate of 0.95 and the maximum the late derate of 1.05. The models count
-no driving cell at the clock pins. The slice's clock check drives each port with a BUFx4 and applies the
-late derate to all sinks, and on the final database of run 15 it read 233.9 to 274.6 ps for
-core_clk at SS (skew 40.6 ps), within the 350 ps limit and the 300 ps target. The lane inputs count
-from their lane clock at the pin, so the die-to-die receiver needs no balance against the lane trees.
+The figures carry no derate, because write_timing_model sets the derates of the constraints aside while
+it writes a model (section 5.4). The models count no driving cell at the clock pins. The slice's clock
+check drives each port with a BUFx4 and applies the late derate to all sinks, and on the final database
+of run 15 it read 233.9 to 274.6 ps for core_clk at SS (skew 40.6 ps), within the 350 ps limit and the
+300 ps target. The lane inputs count from their lane clock at the pin, so the die-to-die receiver needs
+no balance against the lane trees.
 
 scan_clk has no arc in the models, which are written in functional mode only. In shift it takes the core
 tree through the clock mux beside the pins, with no port buffer, and its insertion at SS was 233.1 to
@@ -199,9 +200,10 @@ constraints of each input group are listed below.
    ===============================  ==========  ==============  =============  ==============  =============
 
 The lane window of 40 ps to 360 ps therefore leaves at least 30.8 ps of hold margin (lane 0 at FF) and
-327.3 ps of setup margin (lane 2 at SS). The configuration inputs must be held well after the core_clk edge at
-the pin, because the slice's registers see that edge after its insertion. The output delays at the
-smallest load of the tables (2.88 fF) are listed below.
+327.3 ps of setup margin (lane 2 at SS). The configuration inputs must be held well after the core_clk
+edge at the pin, because the slice's registers see that edge after its insertion. The output delays at
+the smallest load of the tables (2.88 fF) are listed below. They are the first values of the tables,
+which hold 5 fF of load that the chip does not add (section 5.4).
 
 .. table:: Output delays at the pins (run 15 Liberty models, make view-summary)
 
@@ -213,6 +215,71 @@ smallest load of the tables (2.88 fF) are listed below.
    ===============================  ==========  ==============  ==============
 
 scan_out has no arc in the models, because scan_en holds it at 0 in functional mode.
+
+5.4 Models against flat timing
+------------------------------
+
+``make view-compare`` times the final database flat, with the SPEF and the functional constraints of the
+views, in one OpenROAD session per corner, and compares each figure of sections 5.1 and 5.3 with the
+models. The flat figures are counted as write_timing_model counts its arcs. Every input starts from an
+arrival at zero at its pin with no slew, and the quantities are listed below.
+
+.. table:: Arcs of the models and their flat figures
+
+   ========================  ==================================================================
+   Arc                       Flat figure, largest or smallest over the bits of a group
+   ========================  ==================================================================
+   setup constraint          data delay from the pin plus setup, less the early insertion of
+                             the capture clock at that register, largest over the endpoints
+   hold constraint           late insertion of the capture clock plus hold, less the data
+                             delay, largest over the endpoints
+   clock tree path           earliest and latest arrival of the rising edge at the register,
+                             latch and macro clock pins
+   clock to output           latest arrival at the pin with 2.88 fF on it, the first load of
+                             the tables
+   ========================  ==================================================================
+
+The chip-top timer reads an output table at its own load plus the capacitance that the model gives the
+pin, which is the slice's net behind the pin (0.1 fF to 8.65 fF, the most at cfg_ready). The model's
+clock-to-output is therefore read at 2.88 fF plus that capacitance. The first values quoted in section
+5.3 stand for a total of 2.88 fF, which for cfg_ready is less than its own net. The tables take the
+chip's load at the driver, so they cannot hold the resistance of the slice's own wire to the pin
+(1.85 kOhm at most, at cfg_ready), which is worth 5.3 ps at 2.88 fF, and the comparison therefore allows
+5.5 ps on every figure. The scalar arcs are copies of flat figures and need no more.
+
+write_timing_model sets the derates of the constraints aside while it writes a model, so the models
+carry no OCV derate and the judged flat figures are taken without them. The chip top must apply its own
+derate, and note that a derate of cell delays reaches the model's delay arcs but not its setup and hold
+constraints. The flat figures with the derates of the constraints are printed beside the others. At SS
+the setup of cfg_data grows from 87.0 ps to 112.3 ps with them and the latest core_clk insertion from
+257.9 ps to 270.7 ps. At FF the hold of lane 0 grows from 9.2 ps to 15.9 ps, which leaves 24.1 ps of the
+40 ps window.
+
+The differences of run 16 are listed below, model less flat. Run 16 rebuilt release 1.0 (commit 112500e)
+from a clean checkout, and its SS and FF models are equal byte for byte to the committed ones of run 15.
+
+.. table:: Models against flat timing (run 16, make view-compare, tolerance 5.5 ps)
+
+   ===============================  ===============  ===============  ===============
+   Figures                          SS (ps)          FF (ps)          Result
+   ===============================  ===============  ===============  ===============
+   input setup and hold, 4 groups   0.0              0.0              PASS
+   clock insertion, 4 clocks        0.0              0.0              PASS
+   sym_data, sym_valid, sym_type    +7.8 to +8.2     +4.0 to +4.1     FAIL at SS
+   cfg_ready                        +7.5 to +8.4     +5.2 to +5.3     FAIL at SS
+   ===============================  ===============  ===============  ===============
+
+The output delays of the models are late by the delay of each driver over 5 fF, the set_load of the
+functional constraints. flow/timing_view.tcl reads the SPEF again after the constraints, so that the
+load reaches the reduced nets, and then reports slack, which builds those nets with the 5 fF.
+write_timing_model sets the port loads aside, but the nets that are already reduced keep them. With
+7.88 fF on each output (2.88 fF plus 5 fF) the flat figures of run 16 lie within 1.8 ps of the models at
+SS. As the chip top reads them, the output delays of the committed models of release 1.0 are therefore
+pessimistic by 7.5 ps to 8.4 ps at SS and 4.0 ps to 5.3 ps at FF. flow/timing_view.tcl now writes the
+model before any report. The SS and FF models that it wrote from run 16's final database passed
+``make view-compare``: all 40 rows lay within the tolerance, the largest difference being that of
+cfg_ready at FF, -2.7 ps. ``make view-compare-bad`` shows the comparison failing on a model whose lane
+1 setup arcs are moved by 50 ps and on a flat report that stops before its end.
 
 6. Resets
 =========
@@ -345,7 +412,12 @@ file as run 14's, and the three models were committed from this build. The resul
    SPEF against the sign-off extraction    equal at SS and FF apart from the date line (run 12);
                                            not repeated on run 15
    timing of the views at the chip top     not run
-   models against flat timing              not compared
+   make view-compare                       FAIL at SS on the committed models of release 1.0,
+                                           output delays 7.5 ps to 8.4 ps late, inputs and
+                                           clocks equal; PASS on the models that the corrected
+                                           flow/timing_view.tcl wrote (run 16, section 5.4)
+   make view-compare-bad                   the comparison fails on lane 1 setup arcs moved by
+                                           50 ps and on a stopped flat report (run 16)
    ======================================  ======================================================
 
 The slice is signed off: the release sign-off of run 15 (commit 112500e) ended in SIGNOFF PASS with

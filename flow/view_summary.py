@@ -12,6 +12,7 @@ output group, the smallest and largest clock-to-output delay at the first load o
 its bits and both edges. Times in ps. A group or clock without its arcs in a model is an error.
 """
 
+import collections
 import re
 import sys
 
@@ -28,13 +29,19 @@ OUTPUT_GROUPS = {
 }
 
 
+Arc = collections.namedtuple("Arc", "related kind table first row index capacitance")
+
+
 def parse(path):
-    """Return {port: [(related_pin, timing_type, table, first value)]} of one Liberty file."""
+    """Return {port: [Arc]} of one Liberty file, each arc with its table's values and load index
+    and the capacitance of its pin."""
     arcs = {}
     pin = None
     related = None
     kind = None
     table = None
+    index = None
+    capacitance = None
     with open(path) as lib:
         for line in lib:
             line = line.strip()
@@ -42,7 +49,11 @@ def parse(path):
             if match:
                 pin = match.group(1)
                 arcs.setdefault(pin, [])
-                related = kind = table = None
+                related = kind = table = capacitance = None
+                continue
+            match = re.match(r"capacitance : ([-+.0-9eE]+)", line)
+            if match:
+                capacitance = float(match.group(1))
                 continue
             match = re.match(r'related_pin : "([^"]+)"', line)
             if match:
@@ -56,14 +67,19 @@ def parse(path):
                              r"rise_transition|fall_transition)\(", line)
             if match:
                 table = match.group(1)
+                index = None
                 continue
             if line.startswith("timing()"):
                 related = kind = table = None
                 continue
+            match = re.match(r'index_1\("([^"]+)"\)', line)
+            if match and table is not None:
+                index = [float(value) for value in match.group(1).split(",")]
+                continue
             match = re.match(r'values\("([^"]+)"\)', line)
             if match and pin is not None and table is not None:
-                first = float(match.group(1).split(",")[0])
-                arcs[pin].append((related, kind, table, first))
+                row = [float(value) for value in match.group(1).split(",")]
+                arcs[pin].append(Arc(related, kind, table, row[0], row, index, capacitance))
                 table = None
     return arcs
 
@@ -73,8 +89,8 @@ def base(port):
 
 
 def values(arcs, names, kinds, tables):
-    found = [value for port, port_arcs in arcs.items() if base(port) in names
-             for related, kind, table, value in port_arcs if kind in kinds and table in tables]
+    found = [arc.first for port, port_arcs in arcs.items() if base(port) in names
+             for arc in port_arcs if arc.kind in kinds and arc.table in tables]
     if not found:
         raise SystemExit(f"view_summary: no {'/'.join(kinds)} arc for {', '.join(names)}")
     return found

@@ -69,6 +69,66 @@ view-summary: $(SUMMARY_VIEWS)/$(DESIGN)_SS.lib $(SUMMARY_VIEWS)/$(DESIGN)_FF.li
 	python3 flow/view_summary.py $(SUMMARY_VIEWS)/$(DESIGN)_SS.lib $(SUMMARY_VIEWS)/$(DESIGN)_FF.lib
 
 # ------------------------------------------------------------------
+# Models against flat timing
+# ------------------------------------------------------------------
+
+# The inputs are not prerequisites, so that a missing one fails the comparison instead of
+# starting the flow. The flat sessions run at two threads beside a running flow.
+COMPARE_ODB      ?= $(BUILD)/final.odb
+COMPARE_SDC      ?= $(VIEWS)/func.views.sdc
+COMPARE_SPEF_SS  ?= $(VIEWS)/$(DESIGN)_SS.spef
+COMPARE_SPEF_FF  ?= $(VIEWS)/$(DESIGN)_FF.spef
+COMPARE_LIB_SS   ?= $(VIEWS)/$(DESIGN)_SS.lib
+COMPARE_LIB_FF   ?= $(VIEWS)/$(DESIGN)_FF.lib
+COMPARE_OUT      ?= $(VIEWS)/compare
+COMPARE_OPENROAD := env OMP_NUM_THREADS=2 openroad -exit -no_init -threads 2
+COMPARE_FLAT      = $(COMPARE_OUT)/flat_SS.rpt $(COMPARE_OUT)/flat_FF.rpt
+
+.PHONY: view-compare view-compare-bad
+
+view-compare:
+	@mkdir -p $(COMPARE_OUT)
+	@status=0; \
+	for corner in SS FF; do \
+	    if [ $$corner = SS ]; then lib=$(COMPARE_LIB_SS); spef=$(COMPARE_SPEF_SS); \
+	    else lib=$(COMPARE_LIB_FF); spef=$(COMPARE_SPEF_FF); fi; \
+	    report=$(COMPARE_OUT)/flat_$$corner.rpt; log=$(COMPARE_OUT)/flat_$$corner.log; \
+	    rm -f $$report; \
+	    echo "== flat timing $$corner"; \
+	    /usr/bin/time -f "flat timing $$corner %e s, %M kB" -o $(COMPARE_OUT)/flat_$$corner.time \
+	        env COMPARE_CORNER=$$corner COMPARE_ODB=$(COMPARE_ODB) COMPARE_SPEF=$$spef \
+	        COMPARE_SDC=$(COMPARE_SDC) COMPARE_LIB=$$lib COMPARE_REPORT=$$report \
+	        $(COMPARE_OPENROAD) flow/view_compare.tcl > $$log 2>&1 || status=1; \
+	    grep -h -E "^(view compare|Error)" $$log \
+	        || { echo "view compare $$corner: FAIL, no report (log in $$log)"; status=1; }; \
+	    cat $(COMPARE_OUT)/flat_$$corner.time; \
+	done; \
+	python3 flow/view_compare.py $(COMPARE_LIB_SS) $(COMPARE_LIB_FF) $(COMPARE_FLAT) \
+	    > $(COMPARE_OUT)/view_compare.rpt 2>&1 || status=1; \
+	cat $(COMPARE_OUT)/view_compare.rpt; \
+	test $$status -eq 0
+
+# The comparison must fail on a model whose lane 1 setup arcs are 50 ps late, and on a flat
+# report that stops before its end. Both reuse the flat reports of make view-compare.
+COMPARE_BAD := $(COMPARE_OUT)/bad
+
+view-compare-bad: tests/cases/view_setup_shifted.awk
+	@for report in $(COMPARE_FLAT); do \
+	    test -f $$report || { echo "view-compare-bad: FAIL, $$report is missing, make view-compare writes it"; exit 1; }; \
+	done
+	@mkdir -p $(COMPARE_BAD)
+	awk -f tests/cases/view_setup_shifted.awk $(COMPARE_LIB_SS) > $(COMPARE_BAD)/$(DESIGN)_SS.lib
+	sed "/^end of report$$/d" $(COMPARE_OUT)/flat_FF.rpt > $(COMPARE_BAD)/flat_FF_stopped.rpt
+	$(call must_fail,view_setup_shifted,python3 flow/view_compare.py $(COMPARE_BAD)/$(DESIGN)_SS.lib \
+	    $(COMPARE_LIB_FF) $(COMPARE_FLAT))
+	@grep -q -E "^lane1_data, lane1_marker +SS +setup .* FAIL" $(BAD_OUT)/view_setup_shifted.log \
+	    || { echo "view_setup_shifted: the comparison failed, but not on the shifted arcs"; exit 1; }
+	$(call must_fail,view_report_stopped,python3 flow/view_compare.py $(COMPARE_LIB_SS) $(COMPARE_LIB_FF) \
+	    $(COMPARE_OUT)/flat_SS.rpt $(COMPARE_BAD)/flat_FF_stopped.rpt)
+	@grep -q "flat_FF_stopped.rpt: the report has no end line" $(BAD_OUT)/view_report_stopped.log \
+	    || { echo "view_report_stopped: the comparison failed, but not on the stopped report"; exit 1; }
+
+# ------------------------------------------------------------------
 # LEF pin check
 # ------------------------------------------------------------------
 

@@ -114,7 +114,7 @@ of a gate netlist), `make check-fourstate` (four-state simulation of the RTL, or
 with NETLIST=file), `make check-floorplan` and `make check-lef-pins`; each has a `-bad` target that
 shows it failing on a bad input. `make views` builds the hand-off views from the final database
 (doc/integration.rst), `make view-summary` prints the clock insertion and port timing of the
-committed models, and `make drop-map` draws the static drop of a sign-off run. `python3 model/slice.py` runs the reference model, and
+committed models, `make view-compare` compares the models with flat timing of the final database, and `make drop-map` draws the static drop of a sign-off run. `python3 model/slice.py` runs the reference model, and
 `python3 model/make_vectors.py` rewrites the testbench vectors.
 
 ## Contents
