@@ -399,6 +399,7 @@ module kkrx_slice #(
     kkrx_tapstore u_tapstore (
         .clk              (core_clock),
         .rst_n            (core_reset_n),
+        .scan_en          (scan_en),
         .host_request     (store_request),
         .host_write       (store_write),
         .host_word        (store_word),

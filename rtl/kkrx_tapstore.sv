@@ -5,6 +5,7 @@
 module kkrx_tapstore (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         scan_en,
 
     // host port
     input  logic         host_request,
@@ -188,6 +189,7 @@ module kkrx_tapstore (
 
     kkrx_tap_ram u_ram (
         .clk        (clk),
+        .scan_en    (scan_en),
         .enable     (ram_enable),
         .write      (ram_write),
         .address    (ram_address),
