@@ -468,6 +468,19 @@ below that net, as the registers of the leaf do. Hung on a leaf with others, a m
 arrived up to 130 ps after the registers, and hold repair padded every macro input for that
 lateness (2,082 of the 3,285 hold buffers of run 12's tree stage).
 
+The tree builder makes every buffer a BUFx16f SLVT, though a leaf drives only about 20 clock pins.
+Once the trees are built and the macro clocks hung, each leaf buffer takes the smallest cell of
+BUFx4f, BUFx6f, BUFx8, BUFx12f and BUFx16f whose worst slew at its clock pins stays within 40 ps at
+SS, and every buffer above the leaves, which drives the longer wires between levels, takes a
+BUFx12f SLVT. On the tree of run 16 (the rebuild of release 1.0), with the placement estimate and
+SLVT leaves, this cut the power of the tree builder's buffers from 7.3 mW to 4.0 mW with the clocks
+alone active, and the latest core sink came 8 ps earlier. Sizing the upper levels by slew as well
+gave about the same power but made the latest sink 13 ps later, since their cells then fell to
+BUFx4f and BUFx6f. The leaf cells are LVT: in the SS Liberty an LVT BUFx6f draws about a third less
+internal energy per edge than the SLVT one (0.88 pJ against 1.24 pJ for a BUFx12f) and is about 6 ps
+slower at a leaf's load of some 20 fF, once in each path from the root. The upper levels stay SLVT,
+since their delays add up along the path. Run 17 is the first whole run with this sizing.
+
 7.2 Branch balancing
 --------------------
 

@@ -73,11 +73,28 @@ set lane_muxes [list u_lane0.u_clock_mux.u_mux u_lane1.u_clock_mux.u_mux u_lane2
 
 # SRAM clock pins leave the tree builder and are hung on a register leaf afterwards,
 # so that the macros are not clocked from a tree of their own ahead of the flops.
+# A gate that clocks macro pins alone stays on them, and its own clock pin leaves the tree
+# builder instead, to be hung in the same way.
 set macro_clocks {}
+set macro_gates  {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getName] ni {clk wclk rclk}} continue
+        set net    [$iterm getNet]
+        set driver [[$net getFirstOutput] getInst]
+        set macro_only [string match ICG* [[$driver getMaster] getName]]
+        foreach load [$net getITerms] {
+            if {![$load isOutputSignal] && ![[[$load getInst] getMaster] isBlock]} { set macro_only 0 }
+        }
+        if {$macro_only} {
+            if {[dict exists $macro_gates [$driver getName]]} continue
+            set gate_clock [$driver findITerm CLK]
+            dict set macro_gates [$driver getName] [[$gate_clock getNet] getName]
+            $gate_clock disconnect
+            $driver swapMaster [master $macro_gate_cell]
+            continue
+        }
         lappend macro_clocks $iterm [[$iterm getNet] getName]
         $iterm disconnect
     }
@@ -353,6 +370,24 @@ foreach {iterm net_name} $macro_clocks {
     puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] from [$parent getName]"
 }
 
+# A macro gate takes its clock from the net above the nearest leaf buffer of its tap, as the
+# macro drivers do, so that the gate stands in for a leaf buffer.
+dict for {name net_name} $macro_gates {
+    set gate [$block findInst $name]
+    lassign [location_um $gate] x y
+    if {$net_name eq $core_net_name} { set net_name [[lindex [nearest_tap $x] 2] getName] }
+    set best {}
+    foreach leaf [leaf_nets $net_name] {
+        lassign [driver_location $leaf] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq {} || $distance < [lindex $best 0]} { set best [list $distance $leaf] }
+    }
+    if {$best eq {}} { error "cts: no leaf below $net_name for $name" }
+    set parent [[[[[lindex $best 1] getFirstOutput] getInst] findITerm A] getNet]
+    [$gate findITerm CLK] connect $parent
+    puts "$name from [$parent getName]"
+}
+
 write_db $out/cts_tree.odb
 
 # ------------------------------------------------------------------
@@ -389,6 +424,45 @@ proc mean_arrival {pins} {
     foreach pin $pins { set sum [expr {$sum + [get_property $pin arrival_max_rise]}] }
     return [expr {$sum / [llength $pins]}]
 }
+
+# ------------------------------------------------------------------
+# Clock cell sizing
+# ------------------------------------------------------------------
+
+# The tree builder makes every buffer a BUFx16f, though a leaf drives only about 20 clock pins,
+# and these buffers drew most of the clock tree's power. A leaf takes the smallest cell whose
+# worst slew at its clock pins stays within the target at SS, and the buffers above the leaves,
+# which drive the long wires, take a BUFx12f. Upper cells sized by slew too made the latest core
+# sink 13 ps later in a trial on run 16's placement. The trunk cells keep their size. The leaves
+# are LVT, whose buffers draw about a third less internal energy an edge than SLVT ones at SS for
+# about 6 ps more delay at a leaf's load; the levels above stay SLVT, since their delays add up.
+set sized {}
+foreach inst [get_cells -quiet {clkbuf_* wire* max_length*}] {
+    set name [get_full_name $inst]
+    set net  [[[$block findInst $name] getFirstOutput] getNet]
+    if {[$net getSigType] ne "CLOCK"} continue
+    set leaf 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isClocked]} { set leaf 1; break }
+    }
+    if {!$leaf} {
+        replace_cell $name $clock_upper_cell
+        dict incr sized $clock_upper_cell
+        continue
+    }
+    set loads [get_pins -of_objects [get_nets -of_objects [get_pins $name/Y]] -filter "direction==input"]
+    foreach size $clock_leaf_cells {
+        replace_cell $name $size
+        set slew 0.0
+        foreach pin $loads { set slew [expr {max($slew, [get_property $pin slew_max])}] }
+        if {$slew <= $clock_slew_target_ps} break
+    }
+    dict incr sized $size
+}
+dict for {size count} $sized { puts [format "clock cell sizing: %4d %s" $count $size] }
+
+# The estimate must be made again after the swaps, or insert_buffer stops with EST-0104.
+estimate_parasitics -placement
 
 # ------------------------------------------------------------------
 # Branch balancing
