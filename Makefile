@@ -153,7 +153,7 @@ $(BUILD)/route.odb: $(BUILD)/route.stamp
 route_eco: $(BUILD)/route_eco.odb
 
 $(BUILD)/route_eco.stamp: $(BUILD)/route.odb FORCE
-	$(call stamp,route_eco,$< flow/route_extract.tcl flow/route_eco.tcl flow/route_eco_apply.tcl flow/mode_timing.tcl flow/hold_margins.tcl $(LOAD) constraints/shift.sdc,$(call settings_hash,$(KIT)|Routing|Routed ECO))
+	$(call stamp,route_eco,$< flow/route_extract.tcl flow/route_eco.tcl flow/route_eco_apply.tcl flow/mode_timing.tcl flow/hold_margins.tcl flow/vt_recover.tcl $(LOAD) constraints/shift.sdc,$(call settings_hash,$(KIT)|Routing|Routed ECO))
 
 # Shift is timed in sessions of its own, before and after, and its rows join the stage's report.
 $(BUILD)/route_eco.odb: $(BUILD)/route_eco.stamp
@@ -164,7 +164,7 @@ $(BUILD)/route_eco.odb: $(BUILD)/route_eco.stamp
 	    TIMING_MODE=shift TIMING_PHASE=$$phase $(OPENROAD) -log $(BUILD)/mode_timing_$$phase.log \
 	        flow/mode_timing.tcl > /dev/null || exit 1; \
 	done
-	@cat $(BUILD)/route_eco.rpt $(BUILD)/route_eco_macro_hold.rpt
+	@cat $(BUILD)/route_eco.rpt $(BUILD)/route_eco_macro_hold.rpt $(BUILD)/route_eco_vt_recover.rpt
 
 # ------------------------------------------------------------------
 # Fill, GDS and feed points

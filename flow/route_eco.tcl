@@ -107,6 +107,27 @@ if {!$eco_reroute} {
         -repair_tns 100 -setup_margin $eco_setup_margin_ps
     step_done repair_setup
 
+    # Threshold recovery (doc/flow.rst, section 11.3): cells with setup slack to spare take the next
+    # slower flavour, which draws less power, and the cells that lose too much go back.
+    source flow/vt_recover.tcl
+    set recovered [vt_recover $vt_recover_setup_ps $vt_recover_hold_ps $vt_recover_step_ps $vt_recover_rounds]
+    set recover_count {}
+    dict for {name old} $recovered {
+        dict incr recover_count "$old -> [[[$block findInst $name] getMaster] getName]"
+    }
+    set recover_file [open $out/route_eco_vt_recover.rpt w]
+    puts $recover_file "# flow/vt_recover.tcl: threshold recovery in the routed ECO, floors setup\
+        $vt_recover_setup_ps ps, hold $vt_recover_hold_ps ps, step $vt_recover_step_ps ps"
+    set by_flavour {}
+    dict for {change count} $recover_count {
+        regexp {_ASAP7_75t_(\w+) -> .*_ASAP7_75t_(\w+)$} $change -> from to
+        dict incr by_flavour "$from -> $to" $count
+    }
+    dict for {change count} $by_flavour { puts $recover_file [format "%-10s %6d" $change $count] }
+    puts $recover_file [format "%-10s %6d" total [dict size $recovered]]
+    close $recover_file
+    step_done recover_thresholds
+
     set added 0
     set removed 0
     set rerouted 0

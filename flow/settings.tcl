@@ -251,5 +251,13 @@ set eco_setup_margin_ps   10
 set eco_hold_margin_ps    10
 # 0: threshold swaps only, with the routes kept as they are
 set eco_reroute           0
+# Threshold recovery in the routed ECO (flow/vt_recover.tcl): a cell takes the next slower flavour
+# when its pins keep floor plus step of setup slack (and of hold slack at a register's data pins),
+# and goes back when the rounds' swaps leave it below the floor. The floors are 5 ps above the
+# ECO's repair margins.
+set vt_recover_setup_ps   15
+set vt_recover_hold_ps    15
+set vt_recover_step_ps    10
+set vt_recover_rounds     2
 set eco_route_iterations  8
 set eco_route_retries     3
