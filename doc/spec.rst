@@ -154,6 +154,11 @@ this outline. The changes since the freeze are listed below.
             no longer that register ANDed with the reset    second review's case S5; the port's
                                                             behaviour around a reset is given in the
                                                             interface specification, section 7.3
+   ed7762e  the tap store memory's clock passes a clock     power: the memory's view draws clock
+            gate (kkrx_tap_ram), opened by the memory's     power on every edge, 3.5 mW of release
+            enable register and by scan_en; u_tapstore      1.0's 102.06 mW (run 16, power
+            takes scan_en                                   breakdown), while the store is idle in
+                                                            almost every cycle
    =======  ==============================================  =========================================
 
 Synthesis of that RTL in run 13 gave 117,351 cells and 15,817 um2 of cells in the scan netlist,

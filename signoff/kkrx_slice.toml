@@ -162,6 +162,16 @@ driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5
 
 # ------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------
+
+# Release 1.1 draws at least 10% less than release 1.0 (102.06 mW at SS in func, run 15), with
+# the same workload, corner and macro figures.
+[[goal]]
+figure = "power_mw"
+max    = 91.8
+
+# ------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------
 
