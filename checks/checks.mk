@@ -195,3 +195,38 @@ check-occupancy-bad:
 	    CHECK_OUT=$(BAD_OUT) checks/occupancy.sh)
 	$(call must_fail,occupancy_unparsed,env OCCUPANCY_LOG=tests/cases/occupancy_unparsed.log \
 	    CHECK_OUT=$(BAD_OUT) checks/occupancy.sh)
+
+# ------------------------------------------------------------------
+# Power breakdown
+# ------------------------------------------------------------------
+
+# Power of a sign-off run by group, cell class with threshold flavour, and unit, from the
+# database that it judged and its per-instance table. POWER_RUN names the run in the title.
+POWER_SIGNOFF ?= build/signoff/$(DESIGN)
+POWER_ODB     ?= $(BUILD)/final.odb
+POWER_RUN     ?= this build
+POWER_REPORT  ?= $(CHECK_OUT)/power_breakdown.rpt
+POWER_LIMITS  ?= signoff/$(DESIGN).limits.toml
+BREAKDOWN      = openroad -python -exit -no_init checks/power_breakdown.py
+
+.PHONY: power-breakdown power-breakdown-bad
+
+power-breakdown:
+	@mkdir -p $(dir $(POWER_REPORT))
+	$(BREAKDOWN) $(POWER_ODB) $(POWER_SIGNOFF)/power/instances.tsv $(POWER_SIGNOFF)/report.json \
+	    $(POWER_LIMITS) "$(POWER_RUN)" $(POWER_REPORT)
+	@cat $(POWER_REPORT)
+
+# The breakdown must fail on a per-instance table that does not exist, on one with a line that
+# cannot be read, and on a sign-off report without the power figures. None needs a build.
+power-breakdown-bad:
+	$(call must_fail,power_missing_table,$(BREAKDOWN) $(MISSING_ODB) tests/cases/power_missing.tsv \
+	    tests/cases/power_report.json $(POWER_LIMITS) bad)
+	@grep -q "FAIL, cannot read tests/cases/power_missing.tsv" $(BAD_OUT)/power_missing_table.log
+	$(call must_fail,power_unparsed_line,$(BREAKDOWN) $(MISSING_ODB) tests/cases/power_unparsed.tsv \
+	    tests/cases/power_report.json $(POWER_LIMITS) bad)
+	@grep -q "FAIL, tests/cases/power_unparsed.tsv: line 3 cannot be read" $(BAD_OUT)/power_unparsed_line.log
+	$(call must_fail,power_no_figures,$(BREAKDOWN) $(MISSING_ODB) tests/cases/power_unparsed.tsv \
+	    tests/cases/power_report_no_figures.json $(POWER_LIMITS) bad)
+	@grep -q "FAIL, tests/cases/power_report_no_figures.json has no figure internal_power_mw" \
+	    $(BAD_OUT)/power_no_figures.log
