@@ -666,3 +666,87 @@ and the 340 row-end caps that then lay in the channels.
                      by at most one (a database before the stitch is judged without chains only
                      with CHECK_BEFORE_STITCH set)
    ================  ======================================================================
+
+11. Power
+=========
+
+11.1 Breakdown of release 1.0
+-----------------------------
+
+The sign-off's power figure is that of the final netlist with its extracted parasitics, at SS in
+func, with the activity of the testbench's sustained workload and, for each memory macro, the
+specification's figure added to its Liberty power. ``make power-breakdown`` (checks/power_breakdown.py)
+divides it by group, by cell class with threshold flavour, and by unit. A register, gate or macro
+counts to the unit of its name, and a logic cell to the unit of the nearest such cell in its fan-out.
+The figures below are those of run 16, the rebuild of release 1.0 from commit 112500e, whose
+sign-off read 102.06 mW as run 15's did.
+
+.. table:: Power of release 1.0 by cell class (run 16, mW)
+
+   ==========================  ======  ====================================================
+   Class                       Power   Content
+   ==========================  ======  ====================================================
+   clock-tree buffers          16.29   1,043 cells, 16.11 mW of it SLVT; 10.1 mW internal,
+                                       5.9 mW switching of the clock wires and pins
+   clock gates                  0.00   the estimator and capture gates
+   flops                       23.41   LVT scan flops, 20.6 mW of it internal
+   hold and delay buffers       0.60   3,349 BUFx2 RVT, little activity on their paths
+   repair buffers               6.23   5.27 mW LVT, 0.94 mW SLVT
+   other logic                 17.85   12.1 mW RVT, 5.36 mW SLVT (0.99 mW of it leakage)
+   macros                      37.66   17.66 mW of Liberty power and 20 mW of the
+                                       specification's figures
+   total                      102.06   internal 59.5, switching 19.9, leakage 2.68
+   ==========================  ======  ====================================================
+
+By unit, u_lms drew 30.1 mW (21.8 mW of it its two history memories), the clock network 16.3 mW,
+u_mimo 14.9 mW, u_recon 12.6 mW, u_capture 9.5 mW, u_tapstore 6.6 mW, the top level 3.1 mW, each
+lane about 2.2 mW, u_stokes 1.5 mW and u_config 0.3 mW.
+
+11.2 Plan
+---------
+
+Release 1.1 is to draw at most 91.8 mW, 10.26 mW less. Each class below is cut at its cause.
+
+.. table:: Power plan of release 1.1 against run 16
+
+   ============================  ===========================================  ==========
+   Class                         Cause and fix                                Expected
+   ============================  ===========================================  ==========
+   clock-tree buffers            every buffer a BUFx16f SLVT, a leaf of       3.5 to
+                                 about 20 pins too: leaves sized to their     4.5 mW
+                                 slew in LVT, upper levels BUFx12f
+                                 (section 7.1)
+   tap store memory              its view draws 1.345 pJ on each clock edge   3.4 mW
+                                 whatever its enable, and the store is idle
+                                 in all but a few cycles of the workload: a
+                                 clock gate opened by the enable register
+   SLVT and LVT logic, flops     cells with setup slack to spare in faster    1.5 to
+                                 flavours than needed: threshold recovery     2.5 mW
+                                 in the routed ECO (section 11.3)
+   ============================  ===========================================  ==========
+
+The expected savings add up to 8.4 to 10.4 mW, which may leave the goal short by up to 1.9 mW.
+Further cuts were weighed and left out of this plan:
+
+- The write registers of each lane's elastic buffer take every lane clock edge, though a word is
+  written once in sixteen. A clock gate per word saved about 2 mW in a trial, but the word gates,
+  each driving some 33 flops over a wide area, made the skew of scan_clk in shift 113 ps against the
+  limit of 80 ps, and the lane clocks' skew rose to 16 to 21 ps only with a separate word feed.
+  The change stays out until its tree meets the shift limits.
+- The history memories draw 13.8 mW of Liberty clock power, but the workload writes and reads them
+  in almost every cycle, so a gate would rarely close.
+- Hold buffers draw 0.6 mW: their paths have little activity, so removing them would gain little.
+
+11.3 Threshold recovery
+-----------------------
+
+After the routed ECO's setup repair, in the same session and on the extracted parasitics of SS, TT
+and FF, flow/vt_recover.tcl gives each cell whose pins all keep vt_recover_setup_ps plus
+vt_recover_step_ps of setup slack (and the same of hold slack at a register's data pins) the next
+slower flavour of the same layout: SLVT to LVT in the first round, LVT to RVT in the second. Every
+swapped cell whose pins then fall below the floors (15 ps of setup and of hold) goes back, pass by
+pass, and a round that leaves the worst slack of the mode below both its start and the floor is
+undone as a whole. Clock cells, clock gates, macros and cells on unconstrained paths keep their
+flavour. The swaps join the ECO's swap list, so they keep every wire; shift and func are timed again
+after the ECO as before, and route_eco_vt_recover.rpt counts the swaps by flavour. A slower cell can
+only add hold slack downstream, and the floors keep setup above the ECO's own margin of 10 ps.
