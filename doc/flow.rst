@@ -729,10 +729,12 @@ The expected savings add up to 8.4 to 10.4 mW, which may leave the goal short by
 Further cuts were weighed and left out of this plan:
 
 - The write registers of each lane's elastic buffer take every lane clock edge, though a word is
-  written once in sixteen. A clock gate per word saved about 2 mW in a trial, but the word gates,
-  each driving some 33 flops over a wide area, made the skew of scan_clk in shift 113 ps against the
-  limit of 80 ps, and the lane clocks' skew rose to 16 to 21 ps only with a separate word feed.
-  The change stays out until its tree meets the shift limits.
+  written once in sixteen. A clock gate per word was estimated to save about 2 mW. In trials on
+  run 16's placement, word gates hung on the lane trees gave the lane clocks about 70 ps of skew;
+  with a feed of their own from each lane's clock mux the lanes met their limits (16 to 21 ps of
+  skew), but scan_clk in shift then reached 363 ps of insertion and 113 ps of skew against 350 ps
+  and 80 ps, since each word gate drives some 33 flops spread over the lane. The change stays out
+  until its tree meets the shift limits.
 - The history memories draw 13.8 mW of Liberty clock power, but the workload writes and reads them
   in almost every cycle, so a gate would rarely close.
 - Hold buffers draw 0.6 mW: their paths have little activity, so removing them would gain little.
