@@ -110,6 +110,7 @@ if {!$eco_reroute} {
     # Threshold recovery (doc/flow.rst, section 11.3): cells with setup slack to spare take the next
     # slower flavour, which draws less power, and the cells that lose too much go back.
     source flow/vt_recover.tcl
+    set vt_spef $out/route_eco_before.spef
     set recovered [vt_recover $vt_recover_setup_ps $vt_recover_hold_ps $vt_recover_step_ps $vt_recover_rounds]
     set recover_count {}
     dict for {name old} $recovered {
