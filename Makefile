@@ -302,6 +302,7 @@ ci-function:
 	@echo "== function checks, log in $(CI_LOGS)/function.log"
 	@$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/$(DESIGN).ci \
 	    > $(CI_LOGS)/function.log 2>&1
+	@$(MAKE) --no-print-directory power-breakdown-bad >> $(CI_LOGS)/function.log 2>&1
 
 ci-layout:
 	@echo "== layout, log in $(CI_LOGS)/layout.log"

@@ -100,9 +100,9 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs signoff's function checks (lock, design, bench, coverage, mutants) and, beside them, the flow
-through global placement and scan stitching, the floorplan check, and signoff's early check on the
-stitched database.
+It runs signoff's function checks (lock, design, bench, coverage, mutants) and the power breakdown's
+bad-input cases (`make power-breakdown-bad`) and, beside them, the flow through global placement and
+scan stitching, the floorplan check, and signoff's early check on the stitched database.
 
 `make signoff` runs outside CI. It builds every stage from the sources to the GDS (synth, scan,
 floorplan, pdn, global_place, stitch, place, cts, global_route, eco, route, route_eco, final, gds), writes the
@@ -114,7 +114,10 @@ of a gate netlist), `make check-fourstate` (four-state simulation of the RTL, or
 with NETLIST=file), `make check-floorplan` and `make check-lef-pins`; each has a `-bad` target that
 shows it failing on a bad input. `make views` builds the hand-off views from the final database
 (doc/integration.rst), `make view-summary` prints the clock insertion and port timing of the
-committed models, `make view-compare` compares the models with flat timing of the final database, and `make drop-map` draws the static drop of a sign-off run. `python3 model/slice.py` runs the reference model, and
+committed models, `make view-compare` compares the models with flat timing of the final database
+(`make view-compare-bad` shows it failing on bad inputs), `make power-breakdown` divides the power
+of a sign-off run by cell class, threshold flavour and unit, and `make drop-map` draws the static
+drop of a sign-off run. `python3 model/slice.py` runs the reference model, and
 `python3 model/make_vectors.py` rewrites the testbench vectors.
 
 ## Contents
