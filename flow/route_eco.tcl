@@ -107,6 +107,22 @@ if {!$eco_reroute} {
         -repair_tns 100 -setup_margin $eco_setup_margin_ps
     step_done repair_setup
 
+    # A size change needs new wires, yet repair_timing sized one cell up in run 17 with only
+    # threshold swaps in its sequence. Any cell whose footprint changed goes back to its master.
+    source flow/vt_recover.tcl
+    vt_timer_cells
+    set sized_back 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $old_masters $name]} continue
+        set old [dict get $old_masters $name]
+        if {[footprint [$inst getMaster]] ne [footprint [[ord::get_db] findMaster $old]]} {
+            vt_swap $name $old
+            incr sized_back
+        }
+    }
+    puts "route_eco: $sized_back resized cells back to their masters"
+
     # Threshold recovery (doc/flow.rst, section 11.3): cells with setup slack to spare take the next
     # slower flavour, which draws less power, and the cells that lose too much go back.
     source flow/vt_recover.tcl
