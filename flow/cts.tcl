@@ -433,9 +433,9 @@ proc mean_arrival {pins} {
 # and these buffers drew most of the clock tree's power. A leaf takes the smallest cell whose
 # worst slew at its clock pins stays within the target at SS, and the buffers above the leaves,
 # which drive the long wires, take a BUFx12f. Upper cells sized by slew too made the latest core
-# sink 13 ps later in a trial on run 16's placement. The trunk cells keep their size. The leaves
-# are LVT, whose buffers draw about a third less internal energy an edge than SLVT ones at SS for
-# about 6 ps more delay at a leaf's load; the levels above stay SLVT, since their delays add up.
+# sink 13 ps later in a trial on run 16's placement. The trunk cells keep their size. Every clock
+# cell stays SLVT: LVT leaves in run 17 left setup at -12 ps after routing (a path launched 36 ps
+# after its capture, across two taps), against +6.6 ps in run 15.
 set sized {}
 foreach inst [get_cells -quiet {clkbuf_* wire* max_length*}] {
     set name [get_full_name $inst]
