@@ -476,10 +476,12 @@ BUFx12f SLVT. On the tree of run 16 (the rebuild of release 1.0), with the place
 SLVT leaves, this cut the power of the tree builder's buffers from 7.3 mW to 4.0 mW with the clocks
 alone active, and the latest core sink came 8 ps earlier. Sizing the upper levels by slew as well
 gave about the same power but made the latest sink 13 ps later, since their cells then fell to
-BUFx4f and BUFx6f. The leaf cells are LVT: in the SS Liberty an LVT BUFx6f draws about a third less
-internal energy per edge than the SLVT one (0.88 pJ against 1.24 pJ for a BUFx12f) and is about 6 ps
-slower at a leaf's load of some 20 fF, once in each path from the root. The upper levels stay SLVT,
-since their delays add up along the path. Run 17 is the first whole run with this sizing.
+BUFx4f and BUFx6f. Every clock cell stays SLVT. In the SS Liberty an LVT buffer draws about a third
+less internal energy per edge than the SLVT one (0.88 pJ against 1.24 pJ for a BUFx12f) and is about
+6 ps slower at a leaf's load of some 20 fF, and run 17 had LVT leaves: its tree stage ended at
+-9.0 ps of setup, its ECO stage at -26.9 ps and its routed design at -12.3 ps before the routed ECO,
+on a path in u_lms launched 36 ps after its capture across two taps (run 15: -8.1 ps after the ECO
+stage and +6.6 ps after the routed ECO). The leaves went back to SLVT for run 19.
 
 7.2 Branch balancing
 --------------------
