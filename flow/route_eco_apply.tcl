@@ -19,7 +19,9 @@ set db    [ord::get_db]
 set count 0
 set swaps [open $out/route_eco_swaps.txt]
 while {[gets $swaps line] >= 0} {
-    lassign $line name master_name
+    # The line is not read as a list, which would take the escapes out of a name such as
+    # acquire_timeout\[10\].
+    if {![regexp {^(\S+) (\S+)$} $line -> name master_name]} { error "route_eco_apply: cannot read: $line" }
     set inst   [$block findInst $name]
     set master [$db findMaster $master_name]
     if {$inst eq "NULL" || $master eq "NULL"} { error "route_eco_apply: cannot swap $name to $master_name" }
