@@ -481,7 +481,10 @@ less internal energy per edge than the SLVT one (0.88 pJ against 1.24 pJ for a B
 6 ps slower at a leaf's load of some 20 fF, and run 17 had LVT leaves: its tree stage ended at
 -9.0 ps of setup, its ECO stage at -26.9 ps and its routed design at -12.3 ps before the routed ECO,
 on a path in u_lms launched 36 ps after its capture across two taps (run 15: -8.1 ps after the ECO
-stage and +6.6 ps after the routed ECO). The leaves went back to SLVT for run 19.
+stage and +6.6 ps after the routed ECO). Run 19 repeated run 17 from its placement with SLVT leaves:
+its tree stage's setup repair ended at -28.6 ps against run 17's -9.7 ps, so the leaves' flavour is
+not the cause of the miss, and the leaves are LVT again. The setup after the tree depends on how the
+paths fall across taps and leaves, which this flow does not steer.
 
 7.2 Branch balancing
 --------------------

@@ -370,8 +370,10 @@ foreach {iterm net_name} $macro_clocks {
     puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] from [$parent getName]"
 }
 
-# A macro gate takes its clock from the net above the nearest leaf buffer of its tap, as the
-# macro drivers do, so that the gate stands in for a leaf buffer.
+# A macro gate takes its clock macro_gate_levels_up nets above the input of the nearest leaf buffer
+# of its tap. Its clock-to-output and the wire to the macro took about 85 ps in run 17, where it
+# hung on the leaf buffer's input net, and its memory's clock pin arrived 50 ps after the latest
+# register (339.5 ps, skew 95.2 ps at SS); a level of the tree takes some 35 ps.
 dict for {name net_name} $macro_gates {
     set gate [$block findInst $name]
     lassign [location_um $gate] x y
@@ -384,6 +386,11 @@ dict for {name net_name} $macro_gates {
     }
     if {$best eq {}} { error "cts: no leaf below $net_name for $name" }
     set parent [[[[[lindex $best 1] getFirstOutput] getInst] findITerm A] getNet]
+    for {set level 0} {$level < $macro_gate_levels_up} {incr level} {
+        set driver [[$parent getFirstOutput] getInst]
+        if {![string match clkbuf* [$driver getName]]} break
+        set parent [[$driver findITerm A] getNet]
+    }
     [$gate findITerm CLK] connect $parent
     puts "$name from [$parent getName]"
 }
@@ -433,9 +440,11 @@ proc mean_arrival {pins} {
 # and these buffers drew most of the clock tree's power. A leaf takes the smallest cell whose
 # worst slew at its clock pins stays within the target at SS, and the buffers above the leaves,
 # which drive the long wires, take a BUFx12f. Upper cells sized by slew too made the latest core
-# sink 13 ps later in a trial on run 16's placement. The trunk cells keep their size. Every clock
-# cell stays SLVT: LVT leaves in run 17 left setup at -12 ps after routing (a path launched 36 ps
-# after its capture, across two taps), against +6.6 ps in run 15.
+# sink 13 ps later in a trial on run 16's placement. The trunk cells keep their size. The leaves
+# are LVT, whose buffers draw about a third less internal energy an edge than SLVT ones at SS;
+# the levels above stay SLVT. Run 17 (LVT leaves) ended the tree stage's setup repair at -9.7 ps and
+# run 19 (SLVT leaves, same placement) at -28.6 ps, so the flavour of the leaves is not what sets
+# the setup of the tree stage.
 set sized {}
 foreach inst [get_cells -quiet {clkbuf_* wire* max_length*}] {
     set name [get_full_name $inst]

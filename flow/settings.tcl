@@ -206,10 +206,12 @@ set clock_root_cell        BUFx16f_ASAP7_75t_SL
 set tap_cell_clock         BUFx16f_ASAP7_75t_SL
 set gate_cell_clock        ICGx4_ASAP7_75t_L
 set macro_gate_cell        ICGx2_ASAP7_75t_L
+# Tree levels above a leaf buffer's input at which a gate that clocks a memory alone takes its clock
+set macro_gate_levels_up   2
 set tree_root_buffer       BUFx16f_ASAP7_75t_SL
 set tree_buffers           {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 # Leaf buffers are sized up this list until the slew at their clock pins meets the target
-set clock_leaf_cells       {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_leaf_cells       {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_slew_target_ps   40
 set clock_upper_cell       BUFx12f_ASAP7_75t_SL
 set sink_cluster_size      20
