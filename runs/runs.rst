@@ -34,6 +34,9 @@ iteration.
    13   d7a2478  24    gds            6.4       0.00      -12.8      0         0      34,504      116,527  14.6%
    14   d7a2478  24    gds            9.8       0.00      -4.1       0         5      34,504      116,892  13.6%
    15   d7a2478  24    gds            6.6       0.00      5.2        0         0      34,504      116,892  13.6%
+   16   d7a2478  24    gds            6.6       0.00      5.2        0         0      34,504      116,892  13.6%
+   17   ed7762e  24    gds            -11.6     -0.12     5.6        0         0      34,504      117,069  12.1%
+   19   ed7762e  24    route_eco      -37.4     -0.32     8.4                         34,504      117,069  12.1%
    ===  =======  ====  =============  ========  ========  =========  ========  =====  ==========  =======  =====
 
 The cells are those after synthesis for runs that stop there, and those after placement without
@@ -55,11 +58,15 @@ taps otherwise. Hold was not reported before run 06. The records are:
 - 12-clean-checkout-run-14.rst: make signoff as one command from a clean checkout (run 14)
 - 13-release-run-15.rst: make signoff from a clean checkout with both open items closed, the
   record and the release sign-off (run 15)
+- 14-power-runs-16-to-19.rst: release 1.0 rebuilt (run 16), and the first power attempt of release
+  1.1 (run 17, 91.10 mW with setup and the core_clk skew missed), its SLVT-leaf repeat (run 19) and
+  the stopped rebuild (run 18); power_breakdown_run17.rpt and layout_run17.png belong to it
 
 Run 11 is a trial of the clock tree and global routing stages on the placed database of run 10,
 with the old chain order, and its slack is that of two scan_in paths. Run 12 rebuilt everything;
 its slack is that of the ECO stage on global routing estimates, and the sign-off figures of its
-final database are in its record. The slack of runs 13 to 15 is the flow's own extraction after the routed ECO
+final database are in its record. Run 19 is listed with the slack of its tree stage, since it had not ended when its record was
+written, and run 18 is left out (its detailed route was stopped). The slack of runs 13 to 17 is the flow's own extraction after the routed ECO
 (setup func SS), and their hold the worst of both modes (shift FF in runs 13 and 14, func FF in run
 15). The picture place.png shows the placed design of run 10 and
 layout.png the final layout of run 15, both with the power grid left out, and drop_map.png the
