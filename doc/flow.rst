@@ -757,3 +757,19 @@ undone as a whole. Clock cells, clock gates, macros and cells on unconstrained p
 flavour. The swaps join the ECO's swap list, so they keep every wire; shift and func are timed again
 after the ECO as before, and route_eco_vt_recover.rpt counts the swaps by flavour. A slower cell can
 only add hold slack downstream, and the floors keep setup above the ECO's own margin of 10 ps.
+
+11.4 Attempt 1
+--------------
+
+Run 17 (runs/14-power-runs-16-to-19.rst) carried the clock cell sizing with LVT leaves, the tap store
+memory gate, the memory pin hold margin and the threshold recovery. The sign-off's power check read
+91.10 mW against the goal of 91.8 mW: the clock-tree buffers fell from 16.29 to 8.81 mW and the
+macros from 37.66 to 34.30 mW, and the rest changed by less than 0.4 mW a class. The run missed two
+targets that release 1.0 met, so it is not a release:
+
+- setup at SS after routing, -11.6 ps after the routed ECO (release 1.0: +6.6 ps), on a long u_lms
+  path launched 36 ps after its capture across taps 5 and 7; run 19, the same placement with SLVT
+  leaves, ended its tree stage at -28.6 ps against -9.7 ps, so the miss comes with the tree build
+  rather than with the leaves' flavour
+- core_clk skew at SS, 95.2 ps, from the tap store memory's clock pin behind its gate; the gate now
+  hangs two levels higher (macro_gate_levels_up), which passed the clock check at the tree stage

@@ -77,6 +77,27 @@ noise-free X symbol error floor of the reconstruction at 2 samples per symbol an
 rotation rate of 112 krad/s are properties of the design, stated in the datapath and LMS loop
 specifications and in the design review.
 
+### Release 1.1 in progress
+
+Release 1.1 is to draw at most 91.8 mW with every target of release 1.0 held; the sign-off judges
+the figure as a goal (signoff/kkrx_slice.toml). It is not made yet. Its first attempt, run 17 at
+commit 971e34d with the routed ECO of later commits (runs/14-power-runs-16-to-19.rst), read 91.10 mW
+in the sign-off's power check, 10.7% below release 1.0, but missed setup at SS after routing
+(-11.6 ps) and the core_clk skew (95.2 ps, from the gated tap store memory's clock pin); the whole
+sign-off was not run on it. The breakdown before and after, the plan and the changes are in the
+flow document, section 11, and runs/power_breakdown_run17.rpt. The gate's placement in the tree is
+corrected at HEAD and shown only at the tree stage; the setup miss is open. No whole sign-off has
+run at HEAD, and the figures of the table above remain those of release 1.0.
+
+Release 1.0 stays buildable: `git checkout 112500e` and `make signoff` from an empty build folder
+rebuild it, as run 16 did, with SIGNOFF PASS and the figures of run 15 to the digit.
+
+Since release 1.0 the own checks print a pending key only on a failing line, the memory pins get
+10 ps more hold margin in every hold repair, the timing views are written before any report (the
+committed models of release 1.0 carry 7.5 to 8.4 ps of the constraints' output load at SS, see the
+integration notes, section 5.4), and `make view-compare` compares the models with flat timing. The
+routed ECO still inserts no cells: it swaps thresholds only, now also for the recovery.
+
 ## RTL freeze
 
 The RTL was frozen at commit 9d35cba with the outline of run 12: 119,872 cells, 16,087 um2 of cells
