@@ -105,7 +105,9 @@ in the scan netlist and 1,883 um2 of macros, a core of 374.76 x 92.07 um and a d
 376.92 x 94.23 um at 52.1%. One change followed, with its reason: commit d7a2478 drives cfg_ready
 from a register, because the reset reached cfg_ready through a gate (-362 ps in shift in run 12,
 and the second review's case S5). Its synthesis in run 13 gave 117,351 cells and 51.3% of the
-frozen core. The specification (section 6) lists the change.
+frozen core. A second change came for release 1.1: commit ed7762e clocks the tap store memory
+through a clock gate, since its view draws clock power on every edge (3.5 mW of release 1.0's
+power). The specification (section 6) lists both changes.
 
 ## Tools
 
