@@ -115,8 +115,10 @@ Run 19 repeated run 17 from its placement (the stages up to place copied from ru
 inputs are the same) with SLVT leaf cells, 8 threads a stage. Its tree stage's setup repair ended at
 -28.6 ps (soft_data[28]/D), against run 17's -9.7 ps, and the stage at -37.4 ps; global routing at
 -43.2 ps. The leaves' flavour is therefore not the cause of run 17's setup miss, and the leaves are
-LVT again (commit 1ce401f). Run 19 was still in its routed ECO when this record was written and its
-routed figures and power are not recorded.
+LVT again (commit 1ce401f). After detailed routing (no marker left) its routed ECO read setup func
+SS -22.4 ps before and -21.8 ps after, hold func FF +6.0 ps, with 5,552 recovery swaps. Its apply
+session stopped on the escaped names, as run 17's had, since its clone predated the fix, and was
+run again by hand; its power had not been read when this record was written.
 
 With the tap store gate hung two levels above its leaf buffer's input (macro_gate_levels_up), a
 trial of the tree stage alone on run 17's placement (4 threads, SLVT leaves) connected the gate to

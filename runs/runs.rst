@@ -36,7 +36,7 @@ iteration.
    15   d7a2478  24    gds            6.6       0.00      5.2        0         0      34,504      116,892  13.6%
    16   d7a2478  24    gds            6.6       0.00      5.2        0         0      34,504      116,892  13.6%
    17   ed7762e  24    gds            -11.6     -0.12     5.6        0         0      34,504      117,069  12.1%
-   19   ed7762e  24    route_eco      -37.4     -0.32     8.4                         34,504      117,069  12.1%
+   19   ed7762e  24    route_eco      -21.8     -0.25     6.0        0         0      34,504      117,069  12.1%
    ===  =======  ====  =============  ========  ========  =========  ========  =====  ==========  =======  =====
 
 The cells are those after synthesis for runs that stop there, and those after placement without
@@ -65,10 +65,10 @@ taps otherwise. Hold was not reported before run 06. The records are:
 Run 11 is a trial of the clock tree and global routing stages on the placed database of run 10,
 with the old chain order, and its slack is that of two scan_in paths. Run 12 rebuilt everything;
 its slack is that of the ECO stage on global routing estimates, and the sign-off figures of its
-final database are in its record. Run 19 is listed with the slack of its tree stage, since it had not ended when its record was
-written, and run 18 is left out (its detailed route was stopped). The slack of runs 13 to 17 is the flow's own extraction after the routed ECO
+final database are in its record. Run 19 stops at its routed ECO in this table, and run 18 is left out (its detailed route was
+stopped). The slack of runs 13 to 17 and 19 is the flow's own extraction after the routed ECO
 (setup func SS), and their hold the worst of both modes (shift FF in runs 13 and 14, func FF in run
-15). The picture place.png shows the placed design of run 10 and
+15, both at FF in run 17), in run 19 of func alone. The picture place.png shows the placed design of run 10 and
 layout.png the final layout of run 15, both with the power grid left out, and drop_map.png the
 static drop of run 15's sign-off (``make drop-map``). Run 13's sign-off gave no drop map, because its ir check stopped
 on the fault of the port flop names described in the run 14 record. They are made from the
