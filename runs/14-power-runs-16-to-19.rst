@@ -118,7 +118,8 @@ inputs are the same) with SLVT leaf cells, 8 threads a stage. Its tree stage's s
 LVT again (commit 1ce401f). After detailed routing (no marker left) its routed ECO read setup func
 SS -22.4 ps before and -21.8 ps after, hold func FF +6.0 ps, with 5,552 recovery swaps. Its apply
 session stopped on the escaped names, as run 17's had, since its clone predated the fix, and was
-run again by hand; its power had not been read when this record was written.
+run again by hand with the final and gds stages. The sign-off's power check alone read 91.313 mW,
+0.21 mW more than run 17 with LVT leaves.
 
 With the tap store gate hung two levels above its leaf buffer's input (macro_gate_levels_up), a
 trial of the tree stage alone on run 17's placement (4 threads, SLVT leaves) connected the gate to
