@@ -126,7 +126,7 @@ $(BUILD)/place.odb: $(BUILD)/place.stamp
 	@cat $(BUILD)/place.rpt
 
 $(BUILD)/cts.stamp: $(BUILD)/place.odb FORCE
-	$(call stamp,cts,$< flow/cts.tcl flow/shift_hold.tcl flow/hold_margins.tcl $(LOAD) constraints/shift.sdc,$(call settings_hash,$(KIT)|Placement|Clock tree))
+	$(call stamp,cts,$< flow/cts.tcl flow/useful_skew.tcl flow/shift_hold.tcl flow/hold_margins.tcl $(LOAD) constraints/shift.sdc,$(call settings_hash,$(KIT)|Placement|Clock tree))
 
 # Hold in shift is repaired in a session of its own, which writes the stage's database again.
 $(BUILD)/cts.odb: $(BUILD)/cts.stamp

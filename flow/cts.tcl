@@ -74,7 +74,7 @@ set lane_muxes [list u_lane0.u_clock_mux.u_mux u_lane1.u_clock_mux.u_mux u_lane2
 # SRAM clock pins leave the tree builder and are hung on a register leaf afterwards,
 # so that the macros are not clocked from a tree of their own ahead of the flops.
 # A gate that clocks macro pins alone stays on them, and its own clock pin leaves the tree
-# builder instead, to be hung in the same way.
+# builder instead: it gets a feed from the root below, as the register gates do.
 set macro_clocks {}
 set macro_gates  {}
 foreach inst [$block getInsts] {
@@ -90,7 +90,10 @@ foreach inst [$block getInsts] {
         if {$macro_only} {
             if {[dict exists $macro_gates [$driver getName]]} continue
             set gate_clock [$driver findITerm CLK]
-            dict set macro_gates [$driver getName] [[$gate_clock getNet] getName]
+            if {[[$gate_clock getNet] getName] ne [$core_net getName]} {
+                error "cts: macro gate [$driver getName] is not clocked from the core net"
+            }
+            dict set macro_gates [$driver getName] $iterm
             $gate_clock disconnect
             $driver swapMaster [master $macro_gate_cell]
             continue
@@ -204,23 +207,38 @@ set gates [concat $gates $split_gates]
 # gate, so that the gate waits neither for the trunk nor for a tap's tree. The gated trees were the
 # latest branches in run 12 and in the trials with the feed at the gate, and every tap was delayed
 # to meet them.
+#
+# A gate that clocks a memory alone gets a feed as well, and sits beside the memory's clock pin, with
+# no tree below it; its branch is balanced with the others. In run 17 it hung on a leaf buffer's
+# input net, and its memory's clock pin arrived 50 ps after the latest register (339.5 ps, skew
+# 95.2 ps at SS). Two levels higher, on the root net of tap 7 in a trial on run 17's placement, its
+# wire to the memory lengthened that net and tap 7's mean arrival rose from 273.5 to 309.4 ps,
+# which raised the balancing target, and with it every tap, by 27 ps.
 set gated_nets {}
 set gate_feeds {}
 set gate_feed_nets {}
-foreach name $gates {
+foreach name [concat $gates [dict keys $macro_gates]] {
     set inst [$block findInst $name]
     set gated [[$inst findITerm GCLK] getNet]
-    set xs {}
-    set ys {}
-    foreach iterm [$gated getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        lassign [location_um [$iterm getInst]] sink_x sink_y
-        lappend xs $sink_x
-        lappend ys $sink_y
+    if {[dict exists $macro_gates $name]} {
+        set pin_box [[dict get $macro_gates $name] getBBox]
+        set x [expr {[$pin_box xMin] / 1000.0 - 2.0}]
+        set y [expr {[$pin_box yMin] / 1000.0}]
+        set feed_name clock_[join [lrange [split $name .] 0 end-1] _]_feed
+        set xs [list $x]
+    } else {
+        set xs {}
+        set ys {}
+        foreach iterm [$gated getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            lassign [location_um [$iterm getInst]] sink_x sink_y
+            lappend xs $sink_x
+            lappend ys $sink_y
+        }
+        set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+        set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
+        set feed_name clock_[lindex [split $name .] end-1][expr {[regexp {(_split\d+)$} $name -> split] ? $split : ""}]_feed
     }
-    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
-    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
-    set feed_name clock_[lindex [split $name .] end-1][expr {[regexp {(_split\d+)$} $name -> split] ? $split : ""}]_feed
     $inst setLocation [expr {round($x * 1000)}] [expr {round($y * 1000)}]
     set feed [new_cell $tap_cell_clock ${feed_name}_buffer [expr {$root_x + 2.0 * [llength $gate_feeds]}] [expr {$root_y - 2.16}]]
     set feed_net [new_net $feed_name]
@@ -229,7 +247,7 @@ foreach name $gates {
     set clock_pin [$inst findITerm CLK]
     $clock_pin disconnect
     $clock_pin connect $feed_net
-    lappend gated_nets [$gated getName]
+    if {![dict exists $macro_gates $name]} { lappend gated_nets [$gated getName] }
     lappend gate_feeds $name $feed_name
     lappend gate_feed_nets $feed_net
     puts [format "gate %s at x %.1f um, %d sinks" $name $x [llength $xs]]
@@ -370,30 +388,6 @@ foreach {iterm net_name} $macro_clocks {
     puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] from [$parent getName]"
 }
 
-# A macro gate takes its clock macro_gate_levels_up nets above the input of the nearest leaf buffer
-# of its tap. Its clock-to-output and the wire to the macro took about 85 ps in run 17, where it
-# hung on the leaf buffer's input net, and its memory's clock pin arrived 50 ps after the latest
-# register (339.5 ps, skew 95.2 ps at SS); a level of the tree takes some 35 ps.
-dict for {name net_name} $macro_gates {
-    set gate [$block findInst $name]
-    lassign [location_um $gate] x y
-    if {$net_name eq $core_net_name} { set net_name [[lindex [nearest_tap $x] 2] getName] }
-    set best {}
-    foreach leaf [leaf_nets $net_name] {
-        lassign [driver_location $leaf] leaf_x leaf_y
-        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-        if {$best eq {} || $distance < [lindex $best 0]} { set best [list $distance $leaf] }
-    }
-    if {$best eq {}} { error "cts: no leaf below $net_name for $name" }
-    set parent [[[[[lindex $best 1] getFirstOutput] getInst] findITerm A] getNet]
-    for {set level 0} {$level < $macro_gate_levels_up} {incr level} {
-        set driver [[$parent getFirstOutput] getInst]
-        if {![string match clkbuf* [$driver getName]]} break
-        set parent [[$driver findITerm A] getNet]
-    }
-    [$gate findITerm CLK] connect $parent
-    puts "$name from [$parent getName]"
-}
 
 write_db $out/cts_tree.odb
 
@@ -521,6 +515,12 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
 close $report
 
 write_db $out/cts_balanced.odb
+
+# ------------------------------------------------------------------
+# Useful skew
+# ------------------------------------------------------------------
+
+source flow/useful_skew.tcl
 
 # ------------------------------------------------------------------
 # Repair

@@ -206,8 +206,6 @@ set clock_root_cell        BUFx16f_ASAP7_75t_SL
 set tap_cell_clock         BUFx16f_ASAP7_75t_SL
 set gate_cell_clock        ICGx4_ASAP7_75t_L
 set macro_gate_cell        ICGx2_ASAP7_75t_L
-# Tree levels above a leaf buffer's input at which a gate that clocks a memory alone takes its clock
-set macro_gate_levels_up   2
 set tree_root_buffer       BUFx16f_ASAP7_75t_SL
 set tree_buffers           {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 # Leaf buffers are sized up this list until the slew at their clock pins meets the target
@@ -223,6 +221,12 @@ set delay_cell             BUFx2_ASAP7_75t_L
 set balance_rounds         8
 set balance_step_ps        14
 set setup_margin_ps        0
+# Useful skew (flow/useful_skew.tcl): leaves whose registers capture setup slack below
+# skew_capture_ps at the placement estimate take up to skew_rounds delay cells, of about
+# skew_step_ps each at SS, where their launch paths can give the time.
+set skew_capture_ps        10
+set skew_step_ps           $balance_step_ps
+set skew_rounds            2
 # Run 13's routed hold at FF was up to 7 ps below the estimate that repair had met with 5 ps.
 set hold_margin_ps         10
 # Extra hold margin in shift at the synchronizers' first stages, on top of the shift constraints'
