@@ -468,6 +468,15 @@ below that net, as the registers of the leaf do. Hung on a leaf with others, a m
 arrived up to 130 ps after the registers, and hold repair padded every macro input for that
 lateness (2,082 of the 3,285 hold buffers of run 12's tree stage).
 
+The tap store memory has a clock gate of its own (section 11.2), whose output clocks that memory
+alone. The gate sits beside the memory's clock pin, with a feed from the root like the register
+gates, no tree below it, and its branch is balanced with the others. Hung on a leaf buffer's input
+net, as in run 17, the memory's clock pin arrived 50 ps after the latest register (339.5 ps, skew
+95.2 ps at SS, routed). Hung two levels higher, in a trial on run 17's placement, the gate sat on
+tap 7's root net, whose wire then reached the memory: tap 7's mean rose from 273.5 to 309.4 ps, the
+balancing raised every tap by 27 ps, and the tree stage ended at -33.7 ps. With its own feed the
+same trial ended at -30.3 ps, with the memory's branch at 286.8 ps against a target of 292.2 ps.
+
 The tree builder makes every buffer a BUFx16f SLVT, though a leaf drives only about 20 clock pins.
 Once the trees are built and the macro clocks hung, each leaf buffer takes the smallest cell of
 BUFx4f, BUFx6f, BUFx8, BUFx12f and BUFx16f whose worst slew at its clock pins stays within 40 ps at
@@ -476,7 +485,7 @@ BUFx12f SLVT. On the tree of run 16 (the rebuild of release 1.0), with the place
 SLVT leaves, this cut the power of the tree builder's buffers from 7.3 mW to 4.0 mW with the clocks
 alone active, and the latest core sink came 8 ps earlier. Sizing the upper levels by slew as well
 gave about the same power but made the latest sink 13 ps later, since their cells then fell to
-BUFx4f and BUFx6f. Every clock cell stays SLVT. In the SS Liberty an LVT buffer draws about a third
+BUFx4f and BUFx6f. The leaf buffers are LVT and the cells above them SLVT. In the SS Liberty an LVT buffer draws about a third
 less internal energy per edge than the SLVT one (0.88 pJ against 1.24 pJ for a BUFx12f) and is about
 6 ps slower at a leaf's load of some 20 fF, and run 17 had LVT leaves: its tree stage ended at
 -9.0 ps of setup, its ECO stage at -26.9 ps and its routed design at -12.3 ps before the routed ECO,
@@ -484,15 +493,15 @@ on a path in u_lms launched 36 ps after its capture across two taps (run 15: -8.
 stage and +6.6 ps after the routed ECO). Run 19 repeated run 17 from its placement with SLVT leaves:
 its tree stage's setup repair ended at -28.6 ps against run 17's -9.7 ps, so the leaves' flavour is
 not the cause of the miss, and the leaves are LVT again. The setup after the tree depends on how the
-paths fall across taps and leaves, which this flow does not steer.
+paths fall across taps and leaves, which the useful skew step (section 7.2) steers.
 
 7.2 Branch balancing
 --------------------
 
 After the tree is built, the mean SS arrival of the sinks below each branch is compared with the
 latest functional branch, and every branch that is more than 14 ps early gets a BUFx2 ahead of its
-driver, up to eight rounds. The branches are the eight taps, the two gate feeds, and the shift
-clock of the lanes. A lane mux passes its shift clock as it passes its lane clock, so the shift
+driver, up to eight rounds. The branches are the eight taps, the gate feeds (the two register
+gates, their copies, and the tap store memory's gate), and the shift clock of the lanes. A lane mux passes its shift clock as it passes its lane clock, so the shift
 arrival of the lane registers is predicted from the func arrival at the mux's shift input plus the
 func latency of the lane tree below the mux. The shift branch counts only in shift, so it is
 delayed when it is early but sets no target for the functional branches.
@@ -517,6 +526,20 @@ delayed when it is early but sets no target for the functional branches.
    ============================  ===============  ==============
 
 In run 14 the capture gate's copy took the 32 registers east of x 282 um, and the gate kept 121.
+
+After balancing, leaves whose registers capture setup misses get useful skew (flow/useful_skew.tcl).
+Below the trunk a path between two taps shares no clock branch, so the 5% derate each way takes
+about 28 ps of its period: run 17's worst path after global routing ran from tap 5, launched at
+293.1 ps, to tap 7, captured at 256.6 ps, after a chain of 25 SLVT cells that repair could not
+shorten. A leaf takes a BUFx2 (about 14 ps at SS) ahead of its leaf buffer when its worst capture
+slack at the placement estimate is below 10 ps, its worst launch slack is at least that plus 28 ps,
+so that the worse of the two improves, and its latest register clock stays at or below the latest
+of the core before the step, so that insertion and skew do not grow; at most two rounds. Its capture
+paths then lose hold by the same delay, which the hold repair that follows pays for. In a trial on
+run 17's placement the step delayed 111 leaves in its first round and 11 in its second, and the
+tree stage's repair ended at -12.0 ps (TNS -25.1 ps) against -30.3 ps (TNS -268.3 ps) without it,
+with 3,242 hold buffers against 2,979 and 443 setup buffers against 663. The leaves and slacks of
+each round are in cts_useful_skew.rpt.
 
 The figures are estimates with every clock wire on M5. The insertion and skew of every domain, per
 tap and per gate, at SS and FF, are measured on the final database by the project's clock check,
