@@ -794,5 +794,26 @@ targets that release 1.0 met, so it is not a release:
   path launched 36 ps after its capture across taps 5 and 7; run 19, the same placement with SLVT
   leaves, ended its tree stage at -28.6 ps against -9.7 ps, so the miss comes with the tree build
   rather than with the leaves' flavour
-- core_clk skew at SS, 95.2 ps, from the tap store memory's clock pin behind its gate; the gate now
-  hangs two levels higher (macro_gate_levels_up), which passed the clock check at the tree stage
+- core_clk skew at SS, 95.2 ps, from the tap store memory's clock pin behind its gate; hung two
+  levels higher, the gate passed the clock check at the tree stage but raised every tap by 27 ps,
+  and it now has a feed of its own (section 7.1)
+
+11.5 Attempt 2
+--------------
+
+Run 20 (runs/15-power-run-20.rst) added the tap store memory gate's own feed (section 7.1) and the
+useful skew of the tree stage (section 7.2) to attempt 1. Its whole sign-off passed every check but
+the two that compare with release 1.0 (the committed views and runs/signoff.csv), and its power was
+91.16 mW, within the goal. The core_clk skew came back within the plan (50.2 ps at SS), but two
+figures that release 1.1 is to hold were missed:
+
+- the flow's own setup margin after the routed ECO, +1.7 ps against +5 ps, on SLVT paths in u_mimo,
+  u_lms and u_recon and on the soft_data outputs, which threshold swaps cannot shorten
+- core_clk insertion, 301.1 ps against 300 ps, from the tree stage's balancing target of 292.2 ps
+  (run 17: 282.0 ps), set by tap 0's tree, which came out 29 ps later than run 17's from the same
+  placement
+
+The next attempt starts at the tree stage: a lower balancing target (a faster tree for the latest
+tap instead of delay cells on every other branch), and setup margin in the tree stage's repair, so
+that the global routing estimate is reached with slack to lose.
+

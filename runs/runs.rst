@@ -37,6 +37,7 @@ iteration.
    16   d7a2478  24    gds            6.6       0.00      5.2        0         0      34,504      116,892  13.6%
    17   ed7762e  24    gds            -11.6     -0.12     5.6        0         0      34,504      117,069  12.1%
    19   ed7762e  24    route_eco      -21.8     -0.25     6.0        0         0      34,504      117,069  12.1%
+   20   8c37093  24    gds            1.7       0.00      5.2        0         0      34,504      117,069  12.1%
    ===  =======  ====  =============  ========  ========  =========  ========  =====  ==========  =======  =====
 
 The cells are those after synthesis for runs that stop there, and those after placement without
@@ -61,14 +62,16 @@ taps otherwise. Hold was not reported before run 06. The records are:
 - 14-power-runs-16-to-19.rst: release 1.0 rebuilt (run 16), and the first power attempt of release
   1.1 (run 17, 91.10 mW with setup and the core_clk skew missed), its SLVT-leaf repeat (run 19) and
   the stopped rebuild (run 18); power_breakdown_run17.rpt and layout_run17.png belong to it
+- 15-power-run-20.rst: power attempt 2 (run 20, 91.16 mW, setup margin +1.7 ps after the routed
+  ECO); power_breakdown_run20.rpt belongs to it
 
 Run 11 is a trial of the clock tree and global routing stages on the placed database of run 10,
 with the old chain order, and its slack is that of two scan_in paths. Run 12 rebuilt everything;
 its slack is that of the ECO stage on global routing estimates, and the sign-off figures of its
 final database are in its record. Run 19 stops at its routed ECO in this table, and run 18 is left out (its detailed route was
-stopped). The slack of runs 13 to 17 and 19 is the flow's own extraction after the routed ECO
+stopped). The slack of runs 13 to 17, 19 and 20 is the flow's own extraction after the routed ECO
 (setup func SS), and their hold the worst of both modes (shift FF in runs 13 and 14, func FF in run
-15, both at FF in run 17), in run 19 of func alone. The picture place.png shows the placed design of run 10 and
+15, both at FF in runs 17 and 20), in run 19 of func alone. The picture place.png shows the placed design of run 10 and
 layout.png the final layout of run 15, both with the power grid left out, and drop_map.png the
 static drop of run 15's sign-off (``make drop-map``). Run 13's sign-off gave no drop map, because its ir check stopped
 on the fault of the port flop names described in the run 14 record. They are made from the

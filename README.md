@@ -86,8 +86,13 @@ in the sign-off's power check, 10.7% below release 1.0, but missed setup at SS a
 (-11.6 ps) and the core_clk skew (95.2 ps, from the gated tap store memory's clock pin); the whole
 sign-off was not run on it. The breakdown before and after, the plan and the changes are in the
 flow document, section 11, and runs/power_breakdown_run17.rpt. The gate's placement in the tree is
-corrected at HEAD and shown only at the tree stage; the setup miss is open. No whole sign-off has
-run at HEAD, and the figures of the table above remain those of release 1.0.
+given a feed of its own, and the tree stage gained useful skew. The second attempt, run 20 at
+commit 8c37093 (runs/15-power-run-20.rst), passed its whole sign-off but for the two checks that
+compare with release 1.0 (committed views and recorded figures), at 91.16 mW with 7 of 7 planted
+faults caught, hold +5.2 ps at FF in both modes and core_clk skew 50.2 ps; it missed the setup
+margin (+1.7 ps against +5 ps after the routed ECO) and core_clk insertion (301.1 ps against
+300 ps). Release 1.1 is therefore not made, its views are not committed, and the figures of the
+table above remain those of release 1.0.
 
 Release 1.0 stays buildable: `git checkout 112500e` and `make signoff` from an empty build folder
 rebuild it, as run 16 did, with SIGNOFF PASS and the figures of run 15 to the digit.
