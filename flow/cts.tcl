@@ -132,7 +132,6 @@ for {set tap 0} {$tap < $tap_count} {incr tap} {
     set tap_x [lindex $core_sinks [expr {($first + $last) / 2}] 0]
     set inst  [new_cell $tap_cell_clock clock_tap${tap}_buffer $tap_x $trunk_y]
     set net   [new_net clock_tap$tap]
-    [$inst findITerm A] connect $root_net
     [$inst findITerm Y] connect $net
     foreach sink [lrange $core_sinks $first $last] {
         set iterm [lindex $sink 1]
@@ -142,6 +141,31 @@ for {set tap 0} {$tap < $tap_count} {incr tap} {
     lappend taps [list $tap_x $inst $net]
     lappend tap_nets [$net getName]
     puts [format "tap %d at x %.1f um: %d sinks" $tap $tap_x [expr {$last - $first + 1}]]
+}
+
+# The root drives a centre buffer on the trunk line below it, which drives one buffer for each
+# half of the taps, at the middle of its taps' span, and each of those drives its four taps. In
+# run 20 the root drove the taps over one trunk net, which the tree builder's wire repair cut into
+# a daisy chain of two buffers at x 196 um: the far taps' inputs arrived at 164.0 ps (tap 0) and
+# 133.7 ps (tap 7) with 138 ps and 133 ps of slew, the nearest at 98.7 ps, and the balancing
+# delayed every other tap by up to 67 ps to meet tap 0.
+set centre [new_cell $trunk_cell clock_trunk_centre_buffer $root_x $trunk_y]
+set centre_net [new_net clock_trunk_centre]
+[$centre findITerm A] connect $root_net
+[$centre findITerm Y] connect $centre_net
+set trunk_nets [list $root_net $centre_net]
+set half [expr {$tap_count / 2}]
+foreach side {west east} group [list [lrange $taps 0 [expr {$half - 1}]] [lrange $taps $half end]] {
+    set xs {}
+    foreach tap $group { lappend xs [lindex $tap 0] }
+    set side_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+    set inst [new_cell $trunk_cell clock_trunk_${side}_buffer $side_x $trunk_y]
+    set net  [new_net clock_trunk_$side]
+    [$inst findITerm A] connect $centre_net
+    [$inst findITerm Y] connect $net
+    foreach tap $group { [[lindex $tap 1] findITerm A] connect $net }
+    lappend trunk_nets $net
+    puts [format "trunk %s buffer at x %.1f um: taps at x %s um" $side $side_x [join $xs " "]]
 }
 
 proc nearest_tap {x} {
@@ -256,7 +280,7 @@ foreach name [concat $gates [dict keys $macro_gates]] {
 # The trunk keeps double spacing at the minimum width. A double width on M4 to M7 breaks the
 # kit's rule against even multiples of the minimum width (M4.W.3 in run 12).
 create_ndr -name clock_trunk -spacing $trunk_ndr_spacing
-foreach net [concat [list $root_net] $gate_feed_nets] {
+foreach net [concat $trunk_nets $gate_feed_nets] {
     assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
@@ -501,7 +525,7 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
     set added 0
     dict for {branch mean} [branch_means] {
         puts $report [format "round %2d  %-32s %7.1f ps" $round $branch $mean]
-        if {$target - $mean < $balance_step_ps} continue
+        if {$target - $mean < $balance_min_ps} continue
         set driver [get_name [get_cells -of_objects [get_pins -of_objects [get_nets $branch] -filter "direction==output"]]]
         lassign [location_um [$block findInst $driver]] x y
         insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $driver/A] \
@@ -511,6 +535,26 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
     if {!$added} break
     detailed_placement
     estimate_parasitics -placement
+}
+
+# A delay cell adds 21 to 25 ps ahead of a tap buffer at SS, too coarse a step for what is left:
+# in a trial on run 20's placement tap 3 was 15.3 ps early, took a cell and ended 9.9 ps past the
+# target. What is left of at least balance_fine_ps is taken up by a slower flavour of the branch's
+# own driver, a BUFx16f: LVT, about 4 ps later at a tap's load of some 25 fF, or from
+# balance_rvt_ps on, RVT, about 11 ps later. The slower flavours draw less power as well.
+dict for {branch mean} [branch_means] {
+    set early [expr {$target - $mean}]
+    if {$early < $balance_fine_ps} continue
+    set driver [get_name [get_cells -of_objects [get_pins -of_objects [get_nets $branch] -filter "direction==output"]]]
+    set master [get_property [get_cells $driver] ref_name]
+    regsub {_SL$} $master [expr {$early >= $balance_rvt_ps ? "_R" : "_L"}] slower
+    if {$slower eq $master} continue
+    replace_cell $driver $slower
+    puts $report [format "fine      %-32s %7.1f ps early, %s" $branch $early $slower]
+}
+estimate_parasitics -placement
+dict for {branch mean} [branch_means] {
+    puts $report [format "final     %-32s %7.1f ps" $branch $mean]
 }
 close $report
 

@@ -204,6 +204,7 @@ set clock_wire_layer       M5
 set tap_count              8
 set clock_root_cell        BUFx16f_ASAP7_75t_SL
 set tap_cell_clock         BUFx16f_ASAP7_75t_SL
+set trunk_cell             BUFx16f_ASAP7_75t_SL
 set gate_cell_clock        ICGx4_ASAP7_75t_L
 set macro_gate_cell        ICGx2_ASAP7_75t_L
 set tree_root_buffer       BUFx16f_ASAP7_75t_SL
@@ -219,13 +220,17 @@ set gate_split_gap_um      60
 set trunk_ndr_spacing      {M4:M7 *2}
 set delay_cell             BUFx2_ASAP7_75t_L
 set balance_rounds         8
-set balance_step_ps        14
+# A branch takes a delay cell ahead of its driver while it is at least balance_min_ps earlier than
+# the balancing target, and the rest of at least balance_fine_ps by its driver's flavour (cts.tcl).
+set balance_min_ps         18
+set balance_fine_ps        2
+set balance_rvt_ps         7.5
 set setup_margin_ps        0
 # Useful skew (flow/useful_skew.tcl): leaves whose registers capture setup slack below
 # skew_capture_ps at the placement estimate take up to skew_rounds delay cells, of about
 # skew_step_ps each at SS, where their launch paths can give the time.
 set skew_capture_ps        10
-set skew_step_ps           $balance_step_ps
+set skew_step_ps           14
 set skew_rounds            2
 # Run 13's routed hold at FF was up to 7 ps below the estimate that repair had met with 5 ps.
 set hold_margin_ps         10
