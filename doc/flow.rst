@@ -420,7 +420,18 @@ stage fell from 173.9 ps to 116.9 ps with these trees.
 
 The core clock mux sits beside the core_clk and scan_clk pins, and a BUFx16f root buffer below it
 drives the trunk. The trunk runs east-west along the middle of the core to eight tap buffers
-(BUFx16f, SLVT). The core sinks are sorted by x and cut into eight groups of equal count, and each tap
+(BUFx16f, SLVT), and is buffered as a tree of its own: the root drives a centre buffer on the
+trunk line below it, which drives one buffer for each half of the taps, at the middle of that
+half's span (x 100.9 and 260.5 um), and each of these drives its four tap buffers. Up to run 20
+the root drove the eight taps over one net, which the tree builder's wire repair cut into a chain
+of two buffers at x 196 um: on run 20's tree at SS, with the placement estimate, the tap inputs
+arrived from 98.7 ps (tap 4, beside the chain) to 164.0 ps (tap 0, 149 um west of it, with 138 ps
+of slew), and the balancing (section 7.2) delayed every other branch towards tap 0's tree, to a
+target of 292.2 ps. With the buffered trunk on the same placement the tap inputs arrived within
+139.8 to 150.4 ps, and the latest branch before balancing was tap 7 at 284.3 ps, whose tree has
+one level more than the others. Below the trunk the tap trees are alike, about 100 ps from the tap
+buffer's output to the registers. A path between two taps of one half now also shares the trunk
+down to that half's buffer, which the timer credits back as common path. The core sinks are sorted by x and cut into eight groups of equal count, and each tap
 sits at the median x of its group and takes all of it. The west of the core holds few core
 registers, so the taps are not evenly spaced.
 

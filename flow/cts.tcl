@@ -537,11 +537,11 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
     estimate_parasitics -placement
 }
 
-# A delay cell adds 21 to 25 ps ahead of a tap buffer at SS, too coarse a step for what is left:
+# A delay cell adds 21 to 27 ps ahead of a tap buffer at SS, too coarse a step for what is left:
 # in a trial on run 20's placement tap 3 was 15.3 ps early, took a cell and ended 9.9 ps past the
 # target. What is left of at least balance_fine_ps is taken up by a slower flavour of the branch's
-# own driver, a BUFx16f: LVT, about 4 ps later at a tap's load of some 25 fF, or from
-# balance_rvt_ps on, RVT, about 11 ps later. The slower flavours draw less power as well.
+# own driver, a BUFx16f: LVT, about 5 ps later at a tap's load of some 25 fF, or from
+# balance_rvt_ps on, RVT, about 13 ps later. The slower flavours draw less power as well.
 dict for {branch mean} [branch_means] {
     set early [expr {$target - $mean}]
     if {$early < $balance_fine_ps} continue

@@ -222,7 +222,11 @@ set delay_cell             BUFx2_ASAP7_75t_L
 set balance_rounds         8
 # A branch takes a delay cell ahead of its driver while it is at least balance_min_ps earlier than
 # the balancing target, and the rest of at least balance_fine_ps by its driver's flavour (cts.tcl).
-set balance_min_ps         18
+# A delay cell adds 21 to 27 ps ahead of a tap buffer at SS. With 18 ps, in a trial on run 20's
+# placement, five taps took one and ended up to 6.6 ps past the target, and the stage's setup repair
+# ended at -15.6 ps (TNS -66.3 ps); with 30 ps no tap took one, the taps took the RVT driver
+# instead, and the repair ended at -4.0 ps (TNS -5.0 ps).
+set balance_min_ps         30
 set balance_fine_ps        2
 set balance_rvt_ps         7.5
 set setup_margin_ps        0
