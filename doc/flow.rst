@@ -422,12 +422,12 @@ The core clock mux sits beside the core_clk and scan_clk pins, and a BUFx16f roo
 drives the trunk. The trunk runs east-west along the middle of the core to eight tap buffers
 (BUFx16f, SLVT), and is buffered as a tree of its own: the root drives a centre buffer on the
 trunk line below it, which drives one buffer for each half of the taps, at the middle of that
-half's span (x 100.9 and 260.5 um), and each of these drives its four tap buffers. Up to run 20
+half's span (x 100.9 and 260.5 um in run 21), and each of these drives its four tap buffers. Up to run 20
 the root drove the eight taps over one net, which the tree builder's wire repair cut into a chain
 of two buffers at x 196 um: on run 20's tree at SS, with the placement estimate, the tap inputs
 arrived from 98.7 ps (tap 4, beside the chain) to 164.0 ps (tap 0, 149 um west of it, with 138 ps
 of slew), and the balancing (section 7.2) delayed every other branch towards tap 0's tree, to a
-target of 292.2 ps. With the buffered trunk on the same placement the tap inputs arrived within
+target of 292.2 ps. With the buffered trunk on the same placement (run 21) the tap inputs arrived within
 139.8 to 150.4 ps, and the latest branch before balancing was tap 7 at 284.3 ps, whose tree has
 one level more than the others. Below the trunk the tap trees are alike, about 100 ps from the tap
 buffer's output to the registers. A path between two taps of one half now also shares the trunk
@@ -510,8 +510,16 @@ paths fall across taps and leaves, which the useful skew step (section 7.2) stee
 --------------------
 
 After the tree is built, the mean SS arrival of the sinks below each branch is compared with the
-latest functional branch, and every branch that is more than 14 ps early gets a BUFx2 ahead of its
-driver, up to eight rounds. The branches are the eight taps, the gate feeds (the two register
+latest functional branch, the target. Every branch that is at least 30 ps early gets a BUFx2 ahead
+of its driver, up to eight rounds, and what is left of 2 ps or more is taken up by the flavour of
+the branch's own driver, a BUFx16f: LVT, about 5 ps later at a tap's load, or from 7.5 ps on, RVT,
+about 13 ps later. A BUFx2 adds 21 to 27 ps ahead of a tap buffer at SS, too coarse a step for a
+tap a few ps early: up to run 20 every branch more than 14 ps early took one, and in a trial on
+run 20's placement with the buffered trunk (section 7.1) five taps so ended up to 6.6 ps past the
+target, and the stage's setup repair ended at -15.6 ps (TNS -66.3 ps). With cells from 30 ps on,
+as in run 21 from the same placement, no tap took one, seven taps took the RVT driver, and the
+repair ended at -4.0 ps (TNS -5.0 ps), with the branches at 270.3 to 285.5 ps. Each delay cell also lengthens the part of a clock path that a path to another tap
+does not share, on which the 5% derate counts both ways. The branches are the eight taps, the gate feeds (the two register
 gates, their copies, and the tap store memory's gate), and the shift clock of the lanes. A lane mux passes its shift clock as it passes its lane clock, so the shift
 arrival of the lane registers is predicted from the func arrival at the mux's shift input plus the
 func latency of the lane tree below the mux. The shift branch counts only in shift, so it is
@@ -819,7 +827,7 @@ the two that compare with release 1.0 (the committed views and runs/signoff.csv)
 figures that release 1.1 is to hold were missed:
 
 - the flow's own setup margin after the routed ECO, +1.7 ps against +5 ps, on SLVT paths in u_mimo,
-  u_lms and u_recon and on the soft_data outputs, which threshold swaps cannot shorten
+  u_lms and u_recon and at the soft_data registers, which threshold swaps cannot shorten
 - core_clk insertion, 301.1 ps against 300 ps, from the tree stage's balancing target of 292.2 ps
   (run 17: 282.0 ps), set by tap 0's tree, which came out 29 ps later than run 17's from the same
   placement
