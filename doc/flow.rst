@@ -836,3 +836,24 @@ The next attempt starts at the tree stage: a lower balancing target (a faster tr
 tap instead of delay cells on every other branch), and setup margin in the tree stage's repair, so
 that the global routing estimate is reached with slack to lose.
 
+
+11.6 Attempt 3
+--------------
+
+Run 21 (runs/16-power-run-21.rst) changed the tree stage alone: the trunk is buffered as a tree of
+its own (section 7.1), and the branches are balanced by their drivers' flavour, with delay cells only
+for branches 30 ps early or more (section 7.2). The balancing target fell from 292.2 ps to 284.3 ps,
+the tree stage's repair ended at -4.0 ps against -15.8 ps and needed 2,901 hold buffers against
+3,242, and global routing ended at -22.6 ps (TNS -783.8 ps) against -26.2 ps (TNS -956.7 ps). The
+routed ECO's setup repair ended at +0.5 ps, at soft_data[26], so the flow's own setup margin of
++5 ps was missed a third time.
+
+What limits it is read from the paths, not yet removed: soft_data[24] to [27] are captured on one
+leaf of tap 7 with registers of u_mimo.carrier_offset, which launch paths with 18 to 38 ps of slack
+at the estimate, so neither useful skew step can delay the leaf, and tap 7, whose tree has one level
+more than the others, holds the latest clocks, which the useful skew step may not exceed. A trial of
+a third step, a clock buffer of their own for such registers below their leaf, gave 54 registers on
+18 buffers on run 21's placement, but the soft_data registers lay beyond its limit of 300 ps at the
+estimate, and global routing ended as without it (-22.7 ps, TNS -753.2 ps); it was not kept. The
+next attempt is to take these registers off tap 7's leaf within the insertion limit: a tap tree for
+tap 7 with as many levels as the others, or their own buffer with a smaller delay than a BUFx2.

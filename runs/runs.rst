@@ -64,6 +64,8 @@ taps otherwise. Hold was not reported before run 06. The records are:
   the stopped rebuild (run 18); power_breakdown_run17.rpt and layout_run17.png belong to it
 - 15-power-run-20.rst: power attempt 2 (run 20, 91.16 mW, setup margin +1.7 ps after the routed
   ECO); power_breakdown_run20.rpt belongs to it
+- 16-power-run-21.rst: power attempt 3, a buffered clock trunk (run 21, setup margin +0.5 ps and
+  func hold +2.8 ps at FF after the routed ECO; its sign-off was not read)
 
 Run 11 is a trial of the clock tree and global routing stages on the placed database of run 10,
 with the old chain order, and its slack is that of two scan_in paths. Run 12 rebuilt everything;
