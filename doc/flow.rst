@@ -431,9 +431,16 @@ target of 292.2 ps. With the buffered trunk on the same placement (run 21) the t
 139.8 to 150.4 ps, and the latest branch before balancing was tap 7 at 284.3 ps, whose tree has
 one level more than the others. Below the trunk the tap trees are alike, about 100 ps from the tap
 buffer's output to the registers. A path between two taps of one half now also shares the trunk
-down to that half's buffer, which the timer credits back as common path. The core sinks are sorted by x and cut into eight groups of equal count, and each tap
-sits at the median x of its group and takes all of it. The west of the core holds few core
-registers, so the taps are not evenly spaced.
+down to that half's buffer, which the timer credits back as common path.
+
+The core sinks are sorted by x and cut into eight groups, and each tap sits at the median x of its
+group and takes all of it. The groups are of equal count, except that an end tap's group spans at
+most 50 um in x (tap_span_max_um) and the six inner taps then share the rest equally. The core
+registers thin out towards both ends, and in run 21 tap 7's equal share spanned 69 um (x 304 to
+373 um, against 29 to 50 um for the inner taps). The tree builder gave that tap one buffer level
+more than the others (1, 4, 8 and 68 buffers, against 1, 8 and 67), and its 284.3 ps set the
+balancing target, 10.6 ps above the next latest tap. The taps are therefore not evenly spaced, and
+the end taps carry fewer sinks than the inner ones.
 
 .. table:: Taps of run 14
 
@@ -591,8 +598,10 @@ The SDC is read again with clock_tree_built set, so clocks are propagated and th
 from the mean arrival. Both corners are loaded: setup is repaired at SS with scan_en held at 0, and
 hold at SS and FF with scan_en free, so that the scan paths get hold repair along with the
 functional ones. A shift path timed at the functional period is not a real path, so setup repair
-runs before scan_en is freed. Hold is repaired to a margin of 10 ps, because run 13's routed hold at
-FF fell up to 7 ps below the estimate that repair had met with 5 ps, and slew and capacitance are
+runs before scan_en is freed. Hold is repaired to a margin of 14 ps. Run 13's routed hold at FF fell
+up to 7 ps below the estimate that repair had met with 5 ps, and run 21's fell 7.2 ps below the
+10 ps met, to +2.8 ps at recon_cos[16]/SI (a scan path from the capture gate's branch into tap 2),
+against the +5 ps that the routed database must keep. Slew and capacitance are
 repaired 10% below their limits, because run 13's one slew miss (330.7 ps against 320 ps at SS) was
 a 140 um net that repair had left at the limit.
 

@@ -202,6 +202,8 @@ set gds_empty_cells  $macro_masters
 
 set clock_wire_layer       M5
 set tap_count              8
+# An end tap's sinks span at most this in x (cts.tcl); the inner taps of run 21 spanned 29 to 50 um.
+set tap_span_max_um        50
 set clock_root_cell        BUFx16f_ASAP7_75t_SL
 set tap_cell_clock         BUFx16f_ASAP7_75t_SL
 set trunk_cell             BUFx16f_ASAP7_75t_SL
@@ -236,8 +238,9 @@ set setup_margin_ps        0
 set skew_capture_ps        10
 set skew_step_ps           14
 set skew_rounds            2
-# Run 13's routed hold at FF was up to 7 ps below the estimate that repair had met with 5 ps.
-set hold_margin_ps         10
+# Run 13's routed hold at FF was up to 7 ps below the estimate that repair had met with 5 ps, and
+# run 21's 7.2 ps below the 10 ps met (recon_cos[16]/SI, +2.8 ps routed, against +5 ps wanted).
+set hold_margin_ps         14
 # Extra hold margin in shift at the synchronizers' first stages, on top of the shift constraints'
 # hold uncertainty. Run 14 missed hold there by 4.1 ps after routing, from +10 ps.
 set sync_hold_extra_ps     20
