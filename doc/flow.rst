@@ -433,14 +433,15 @@ one level more than the others. Below the trunk the tap trees are alike, about 1
 buffer's output to the registers. A path between two taps of one half now also shares the trunk
 down to that half's buffer, which the timer credits back as common path.
 
-The core sinks are sorted by x and cut into eight groups, and each tap sits at the median x of its
-group and takes all of it. The groups are of equal count, except that an end tap's group spans at
-most 50 um in x (tap_span_max_um) and the six inner taps then share the rest equally. The core
-registers thin out towards both ends, and in run 21 tap 7's equal share spanned 69 um (x 304 to
-373 um, against 29 to 50 um for the inner taps). The tree builder gave that tap one buffer level
-more than the others (1, 4, 8 and 68 buffers, against 1, 8 and 67), and its 284.3 ps set the
-balancing target, 10.6 ps above the next latest tap. The taps are therefore not evenly spaced, and
-the end taps carry fewer sinks than the inner ones.
+The core sinks are sorted by x and cut into eight groups of equal count, and each tap sits at the
+median x of its group and takes all of it. The west of the core holds few core registers, so the
+taps are not evenly spaced. The tree builder gives a tap one buffer level more (1, 4, 8 and 68
+buffers, against 1, 8 and 67) where its sinks span more than about 50 um in x, and such a tap sets
+the balancing target. In run 21 that was tap 7, whose equal share spanned 69 um at the east end
+(284.3 ps, 10.6 ps above the next). Run 22 limited the end taps to 50 um and let the six inner
+taps share the rest: tap 7 then took 477 sinks and the inner taps 1,476 each, tap 3 (52.8 um) took
+the extra level instead, and tap 4 arrived latest without one (target 285.7 ps). Caps of 56 and
+60 um, tried on the same placement, also gave tap 3 the extra level. The equal shares were kept.
 
 .. table:: Taps of run 14
 

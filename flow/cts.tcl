@@ -114,12 +114,7 @@ foreach iterm [$core_net getITerms] {
 set core_sinks [lsort -real -index 0 $core_sinks]
 set sink_count [llength $core_sinks]
 
-# Each tap takes a share of the sinks and sits at the median x of its share. The shares are equal,
-# but an end tap spans at most tap_span_max_um: the registers thin out towards the die's east edge,
-# and in run 21 tap 7's equal share spanned 69 um (x 304 to 373, against 29 to 50 um for the
-# inner taps), the tree builder gave it one level more than the others (1, 4, 8 and 68 buffers
-# against 1, 8 and 67), and its 284.3 ps set the balancing target for every tap, 10.6 ps above the
-# next latest. The inner taps then share the rest equally.
+# Each tap takes an equal share of the sinks and sits at the median x of its share.
 set core_area   [$block getCoreArea]
 set trunk_y     [expr {([$core_area yMin] + [$core_area yMax]) / 2000.0}]
 set tap_nets    {}
@@ -131,28 +126,9 @@ set root_net    [new_net clock_trunk]
 [$root findITerm A] connect $core_net
 [$root findITerm Y] connect $root_net
 
-proc equal_shares {first last count} {
-    set shares {}
-    set n [expr {$last - $first + 1}]
-    for {set i 0} {$i < $count} {incr i} {
-        lappend shares [list [expr {$first + $i * $n / $count}] [expr {$first + ($i + 1) * $n / $count - 1}]]
-    }
-    return $shares
-}
-set shares [equal_shares 0 [expr {$sink_count - 1}] $tap_count]
-set west_first 0
-set east_last  [expr {$sink_count - 1}]
-lassign [lindex $shares 0] - west_last
-lassign [lindex $shares end] east_first -
-set west_x0 [lindex $core_sinks 0 0]
-while {[lindex $core_sinks $west_last 0] - $west_x0 > $tap_span_max_um} { incr west_last -1 }
-set east_x1 [lindex $core_sinks end 0]
-while {$east_x1 - [lindex $core_sinks $east_first 0] > $tap_span_max_um} { incr east_first }
-set shares [concat [list [list 0 $west_last]] \
-    [equal_shares [expr {$west_last + 1}] [expr {$east_first - 1}] [expr {$tap_count - 2}]] \
-    [list [list $east_first $east_last]]]
 for {set tap 0} {$tap < $tap_count} {incr tap} {
-    lassign [lindex $shares $tap] first last
+    set first [expr {$tap * $sink_count / $tap_count}]
+    set last  [expr {($tap + 1) * $sink_count / $tap_count - 1}]
     set tap_x [lindex $core_sinks [expr {($first + $last) / 2}] 0]
     set inst  [new_cell $tap_cell_clock clock_tap${tap}_buffer $tap_x $trunk_y]
     set net   [new_net clock_tap$tap]
@@ -164,8 +140,7 @@ for {set tap 0} {$tap < $tap_count} {incr tap} {
     }
     lappend taps [list $tap_x $inst $net]
     lappend tap_nets [$net getName]
-    puts [format "tap %d at x %.1f um: %d sinks from x %.1f to %.1f um" $tap $tap_x [expr {$last - $first + 1}] \
-        [lindex $core_sinks $first 0] [lindex $core_sinks $last 0]]
+    puts [format "tap %d at x %.1f um: %d sinks" $tap $tap_x [expr {$last - $first + 1}]]
 }
 
 # The root drives a centre buffer on the trunk line below it, which drives one buffer for each
@@ -458,7 +433,7 @@ proc sinks_below {net_name} {
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} continue
             set inst [$iterm getInst]
-            if {[regexp {^(clkbuf|clock_delay|clock_macro)} [$inst getName]]} {
+            if {[regexp {^(clkbuf|clock_delay|clock_macro|clock_skew_register)} [$inst getName]]} {
                 lappend todo [[$inst findITerm Y] getNet]
             } elseif {[$iterm isClocked] || [[$inst getMaster] isBlock]} {
                 lappend pins [get_pins [$iterm getName]]

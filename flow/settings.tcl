@@ -202,8 +202,6 @@ set gds_empty_cells  $macro_masters
 
 set clock_wire_layer       M5
 set tap_count              8
-# An end tap's sinks span at most this in x (cts.tcl); the inner taps of run 21 spanned 29 to 50 um.
-set tap_span_max_um        50
 set clock_root_cell        BUFx16f_ASAP7_75t_SL
 set tap_cell_clock         BUFx16f_ASAP7_75t_SL
 set trunk_cell             BUFx16f_ASAP7_75t_SL
@@ -238,6 +236,13 @@ set setup_margin_ps        0
 set skew_capture_ps        10
 set skew_step_ps           14
 set skew_rounds            2
+# Registers that capture setup misses on a leaf that cannot be delayed as a whole get a clock driver
+# of their own beside the leaf buffer, on its input net, chosen from skew_register_cells (fastest
+# first) as the first to clock them at least skew_register_ps later than the leaf did, and never
+# past skew_register_latest_ps at the estimate (flow/useful_skew.tcl).
+set skew_register_cells    {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
+set skew_register_ps       6
+set skew_register_latest_ps 295
 # Run 13's routed hold at FF was up to 7 ps below the estimate that repair had met with 5 ps, and
 # run 21's 7.2 ps below the 10 ps met (recon_cos[16]/SI, +2.8 ps routed, against +5 ps wanted).
 set hold_margin_ps         14

@@ -103,5 +103,97 @@ for {set round 0} {$round < $skew_rounds} {incr round} {
     detailed_placement
     estimate_parasitics -placement
 }
+puts $skew_report [format "wns after the leaves %.1f ps" [sta::worst_slack -max]]
+
+# Registers with a driver of their own
+#
+# A leaf can hold registers that capture a miss beside registers that launch close paths, so that
+# it cannot be delayed as a whole. On run 21's tree, tap 7's leaf 34 held soft_data[24] to [27],
+# which captured the worst paths of the routed database (+0.5 ps at SS), beside
+# u_mimo.carrier_offset registers that launched with 18 to 38 ps of slack at the estimate. Such
+# registers leave the leaf for a clock driver of their own, placed beside the leaf buffer and
+# driven from its input net. Driving a few clock pins, a BUFx2 arrives about as the leaf buffer
+# does with 20, so the driver's flavour sets the step, a few ps where a delay cell gives 21 to 27.
+# A register qualifies when its capture slack is below skew_capture_ps, its launch slack is at
+# least its capture slack plus twice skew_register_ps, and its clock stays at or below
+# skew_register_latest_ps, or the latest register clock before the step where that is later.
+set register_latest [expr {max($skew_latest, $skew_register_latest_ps)}]
+set register_drivers 0
+foreach leaf $skew_leaves {
+    set moved {}
+    foreach iterm [$leaf getITerms] {
+        if {[$iterm isOutputSignal] || ![$iterm isClocked]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} continue
+        set capture {}
+        set launch {}
+        foreach pin_iterm [$inst getITerms] {
+            set name [[$pin_iterm getMTerm] getName]
+            if {$name eq "D"} {
+                lappend capture [get_pins [$pin_iterm getName]]
+            } elseif {$name in {Q QN}} {
+                lappend launch [get_pins [$pin_iterm getName]]
+            }
+        }
+        if {![llength $capture]} continue
+        set capture_slack [worst_pin_slack $capture]
+        if {$capture_slack >= $skew_capture_ps} continue
+        set launch_slack [worst_pin_slack $launch]
+        if {$launch_slack < $capture_slack + 2 * $skew_register_ps} continue
+        set clock [get_property [get_pins [$iterm getName]] arrival_max_rise]
+        if {$clock + $skew_register_ps > $register_latest} continue
+        lappend moved $iterm
+        puts $skew_report [format "register %-40s capture %7.1f  launch %7.1f  clock %6.1f ps" \
+            [$inst getName] $capture_slack $launch_slack $clock]
+    }
+    if {![llength $moved]} continue
+
+    set clock_pins {}
+    foreach iterm $moved { lappend clock_pins [get_pins [$iterm getName]] }
+    set before [latest_arrival $clock_pins]
+    set leaf_buffer [[$leaf getFirstOutput] getInst]
+    lassign [location_um $leaf_buffer] x y
+    set name clock_skew_register_[incr register_drivers]
+    set driver [new_cell [lindex $skew_register_cells 0] $name $x $y]
+    set net [new_net ${name}_net]
+    [$driver findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+    [$driver findITerm Y] connect $net
+    foreach iterm $moved {
+        $iterm disconnect
+        $iterm connect $net
+    }
+
+    # The fastest cell that gives the step, else the latest one within the limit
+    set chosen {}
+    foreach cell $skew_register_cells {
+        replace_cell $name $cell
+        estimate_parasitics -placement
+        set after [latest_arrival $clock_pins]
+        if {$after > $register_latest} break
+        set chosen [list $cell $after]
+        if {$after - $before >= $skew_register_ps} break
+    }
+    if {$chosen eq {} || [lindex $chosen 1] <= $before} {
+        foreach iterm $moved {
+            $iterm disconnect
+            $iterm connect $leaf
+        }
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        estimate_parasitics -placement
+        puts $skew_report [format "driver %s not kept: no cell clocks the registers later within %.1f ps" \
+            $name $register_latest]
+        continue
+    }
+    lassign $chosen cell after
+    replace_cell $name $cell
+    estimate_parasitics -placement
+    puts $skew_report [format "driver %s %s on %s: %d registers, clock %.1f to %.1f ps" \
+        $name $cell [$leaf getName] [llength $moved] $before [latest_arrival $clock_pins]]
+}
+if {$register_drivers} {
+    detailed_placement
+    estimate_parasitics -placement
+}
 puts $skew_report [format "wns after %.1f ps" [sta::worst_slack -max]]
 close $skew_report
