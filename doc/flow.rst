@@ -568,6 +568,19 @@ tree stage's repair ended at -12.0 ps (TNS -25.1 ps) against -30.3 ps (TNS -268.
 with 3,242 hold buffers against 2,979 and 443 setup buffers against 663. The leaves and slacks of
 each round are in cts_useful_skew.rpt.
 
+A leaf can hold registers that capture a miss beside registers that launch close paths, and then it
+cannot be delayed as a whole. In run 21 soft_data[24] to [27], which set the routed setup margin
+(+0.5 ps), shared tap 7's leaf 34 with u_mimo.carrier_offset registers that launched with 18 to
+38 ps of slack at the estimate. After the leaf rounds, such registers leave their leaf for a clock
+driver of their own, an RVT BUFx2 beside the leaf buffer on its input net, when their capture slack
+is below 10 ps, their launch slack at least their capture slack plus 12 ps, and their clock, 6 ps
+later, stays within 295 ps at the estimate or the latest register clock before the step, whichever
+is later. Driving a few clock pins, the driver arrives 2 to 12 ps after the leaf buffer with its
+20, where a delay cell ahead of the leaf gives 21 to 27 ps. All drivers are placed, the estimate is
+made once, and a driver is taken out again where it gives less than 6 ps or passes the limit. In a
+trial on run 21's placement 66 of 158 drivers were kept, and the tree stage ended at
+-3.0 ps (TNS -14.9 ps) against run 21's -3.8 ps (TNS -17.2 ps).
+
 The figures are estimates with every clock wire on M5. The insertion and skew of every domain, per
 tap and per gate, at SS and FF, are measured on the final database by the project's clock check,
 which the verification plan describes.

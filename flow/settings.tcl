@@ -237,10 +237,10 @@ set skew_capture_ps        10
 set skew_step_ps           14
 set skew_rounds            2
 # Registers that capture setup misses on a leaf that cannot be delayed as a whole get a clock driver
-# of their own beside the leaf buffer, on its input net, chosen from skew_register_cells (fastest
-# first) as the first to clock them at least skew_register_ps later than the leaf did, and never
-# past skew_register_latest_ps at the estimate (flow/useful_skew.tcl).
-set skew_register_cells    {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
+# of their own beside the leaf buffer, on its input net, kept where it clocks them at least
+# skew_register_ps later than the leaf did and never past skew_register_latest_ps at the estimate
+# (flow/useful_skew.tcl).
+set skew_register_cell     BUFx2_ASAP7_75t_R
 set skew_register_ps       6
 set skew_register_latest_ps 295
 # Run 13's routed hold at FF was up to 7 ps below the estimate that repair had met with 5 ps, and

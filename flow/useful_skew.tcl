@@ -112,13 +112,14 @@ puts $skew_report [format "wns after the leaves %.1f ps" [sta::worst_slack -max]
 # which captured the worst paths of the routed database (+0.5 ps at SS), beside
 # u_mimo.carrier_offset registers that launched with 18 to 38 ps of slack at the estimate. Such
 # registers leave the leaf for a clock driver of their own, placed beside the leaf buffer and
-# driven from its input net. Driving a few clock pins, a BUFx2 arrives about as the leaf buffer
-# does with 20, so the driver's flavour sets the step, a few ps where a delay cell gives 21 to 27.
+# driven from its input net. Driving a few clock pins, an RVT BUFx2 arrives a few ps after the leaf
+# buffer does with 20, where a delay cell ahead of the leaf gives 21 to 27 ps.
 # A register qualifies when its capture slack is below skew_capture_ps, its launch slack is at
 # least its capture slack plus twice skew_register_ps, and its clock stays at or below
 # skew_register_latest_ps, or the latest register clock before the step where that is later.
 set register_latest [expr {max($skew_latest, $skew_register_latest_ps)}]
 set register_drivers 0
+set register_groups {}
 foreach leaf $skew_leaves {
     set moved {}
     foreach iterm [$leaf getITerms] {
@@ -154,7 +155,7 @@ foreach leaf $skew_leaves {
     set leaf_buffer [[$leaf getFirstOutput] getInst]
     lassign [location_um $leaf_buffer] x y
     set name clock_skew_register_[incr register_drivers]
-    set driver [new_cell [lindex $skew_register_cells 0] $name $x $y]
+    set driver [new_cell $skew_register_cell $name $x $y]
     set net [new_net ${name}_net]
     [$driver findITerm A] connect [[$leaf_buffer findITerm A] getNet]
     [$driver findITerm Y] connect $net
@@ -162,35 +163,32 @@ foreach leaf $skew_leaves {
         $iterm disconnect
         $iterm connect $net
     }
+    lappend register_groups [list $name $driver $net $leaf $moved $clock_pins $before]
+}
 
-    # The fastest cell that gives the step, else the latest one within the limit
-    set chosen {}
-    foreach cell $skew_register_cells {
-        replace_cell $name $cell
-        estimate_parasitics -placement
-        set after [latest_arrival $clock_pins]
-        if {$after > $register_latest} break
-        set chosen [list $cell $after]
-        if {$after - $before >= $skew_register_ps} break
-    }
-    if {$chosen eq {} || [lindex $chosen 1] <= $before} {
-        foreach iterm $moved {
-            $iterm disconnect
-            $iterm connect $leaf
-        }
-        odb::dbInst_destroy $driver
-        odb::dbNet_destroy $net
-        estimate_parasitics -placement
-        puts $skew_report [format "driver %s not kept: no cell clocks the registers later within %.1f ps" \
-            $name $register_latest]
+# A driver is kept where it clocks its registers at least skew_register_ps later than the leaf did
+# and within the limit, and is taken out again elsewhere. The estimate is made once for all.
+estimate_parasitics -placement
+set kept 0
+foreach group $register_groups {
+    lassign $group name driver net leaf moved clock_pins before
+    set after [latest_arrival $clock_pins]
+    if {$after - $before >= $skew_register_ps && $after <= $register_latest} {
+        puts $skew_report [format "driver %s on %s: %d registers, clock %.1f to %.1f ps" \
+            $name [$leaf getName] [llength $moved] $before $after]
+        incr kept
         continue
     }
-    lassign $chosen cell after
-    replace_cell $name $cell
-    estimate_parasitics -placement
-    puts $skew_report [format "driver %s %s on %s: %d registers, clock %.1f to %.1f ps" \
-        $name $cell [$leaf getName] [llength $moved] $before [latest_arrival $clock_pins]]
+    foreach iterm $moved {
+        $iterm disconnect
+        $iterm connect $leaf
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    puts $skew_report [format "driver %s on %s taken out: %d registers, clock %.1f to %.1f ps" \
+        $name [$leaf getName] [llength $moved] $before $after]
 }
+puts $skew_report "registers with a driver of their own: $kept drivers kept of $register_drivers"
 if {$register_drivers} {
     detailed_placement
     estimate_parasitics -placement

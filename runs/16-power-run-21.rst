@@ -74,8 +74,14 @@ The setup repair by threshold swaps found 11 endpoints below its margin of 10 ps
 +0.45 ps at soft_data[26], with 7 swaps. The recovery kept 664 swaps from SLVT to LVT, 1,279 from
 SLVT to RVT and 3,496 from LVT to RVT (route_eco_vt_recover.rpt). Two targets of release 1.1 are
 missed by the flow's own figures: setup at SS, +0.5 ps against +5 ps, and hold in func at FF,
-+2.8 ps against +5 ps (run 20: +5.2 ps); the hold endpoint was not read in this session. No cell was
-added and no net rerouted.
++2.8 ps against +5 ps (run 20: +5.2 ps). No cell was added and no net rerouted.
+
+The hold endpoint was read later on the routed ECO's database with its extraction: recon_cos[16]/SI
+at +2.8 ps, a scan path launched by capture_read_data[13] on the capture gate's branch (clock at
+127.4 ps at FF) and captured on tap 2 (172.0 ps), through the two hold buffers that the repair had
+set for 10 ps at the estimate. The setup endpoint soft_data[26] ends a chain of 22 SLVT cells
+(740 ps) from u_mimo.g_slot[1].fine[53], launched on tap 6 behind its RVT tap driver (48.5 ps) and
+captured on tap 7's leaf 34.
 
 3. Sign-off
 ===========
@@ -96,5 +102,6 @@ picture. Release 1.1 is not made.
 5. Open
 =======
 
-Setup margin after the routed ECO (+0.5 ps) and hold at FF in func (+2.8 ps) miss +5 ps; the
-sign-off of run 21 was not read. The next step is in the Implementation flow, section 11.6.
+Setup margin after the routed ECO (+0.5 ps) and hold at FF in func (+2.8 ps) miss +5 ps. The
+sign-off of run 21 was stopped with its session after the views were written, so it has no
+figures. The next steps are in the Implementation flow, sections 11.6 and 11.7.

@@ -38,6 +38,8 @@ iteration.
    17   ed7762e  24    gds            -11.6     -0.12     5.6        0         0      34,504      117,069  12.1%
    19   ed7762e  24    route_eco      -21.8     -0.25     6.0        0         0      34,504      117,069  12.1%
    20   8c37093  24    gds            1.7       0.00      5.2        0         0      34,504      117,069  12.1%
+   21   0d5f225  24    gds            0.5       0.00      2.8        0         0      34,504      117,069  12.1%
+   22   743105f  24    route_eco      ROUTEWNS  ROUTETNS  ROUTEHOLD  0         0      34,504      117,069  12.1%
    ===  =======  ====  =============  ========  ========  =========  ========  =====  ==========  =======  =====
 
 The cells are those after synthesis for runs that stop there, and those after placement without
@@ -66,6 +68,9 @@ taps otherwise. Hold was not reported before run 06. The records are:
   ECO); power_breakdown_run20.rpt belongs to it
 - 16-power-run-21.rst: power attempt 3, a buffered clock trunk (run 21, setup margin +0.5 ps and
   func hold +2.8 ps at FF after the routed ECO; its sign-off was not read)
+- 17-power-run-22.rst: power attempt 4, end taps limited in span and a hold margin of 14 ps
+  (run 22, stopped after the routed ECO), and a trial of clock drivers of their own for registers
+  that capture misses
 
 Run 11 is a trial of the clock tree and global routing stages on the placed database of run 10,
 with the old chain order, and its slack is that of two scan_in paths. Run 12 rebuilt everything;
