@@ -31,6 +31,21 @@ proc worst_pin_slack {pins} {
     return $worst
 }
 
+# Capture pins (D) and launch pins (Q, QN) of a register
+proc register_data_pins {inst} {
+    set capture {}
+    set launch  {}
+    foreach pin_iterm [$inst getITerms] {
+        set name [[$pin_iterm getMTerm] getName]
+        if {$name eq "D"} {
+            lappend capture [get_pins [$pin_iterm getName]]
+        } elseif {$name in {Q QN}} {
+            lappend launch [get_pins [$pin_iterm getName]]
+        }
+    }
+    return [list $capture $launch]
+}
+
 # Registers on a leaf net: their capture pins (D) and launch pins (Q, QN)
 proc leaf_register_pins {net} {
     set capture {}
@@ -41,14 +56,9 @@ proc leaf_register_pins {net} {
         set inst [$iterm getInst]
         if {[[$inst getMaster] isBlock]} continue
         lappend clocks [get_pins [$iterm getName]]
-        foreach pin_iterm [$inst getITerms] {
-            set name [[$pin_iterm getMTerm] getName]
-            if {$name eq "D"} {
-                lappend capture [get_pins [$pin_iterm getName]]
-            } elseif {$name in {Q QN}} {
-                lappend launch [get_pins [$pin_iterm getName]]
-            }
-        }
+        lassign [register_data_pins $inst] register_capture register_launch
+        lappend capture {*}$register_capture
+        lappend launch {*}$register_launch
     }
     return [list $capture $launch $clocks]
 }
@@ -126,16 +136,7 @@ foreach leaf $skew_leaves {
         if {[$iterm isOutputSignal] || ![$iterm isClocked]} continue
         set inst [$iterm getInst]
         if {[[$inst getMaster] isBlock]} continue
-        set capture {}
-        set launch {}
-        foreach pin_iterm [$inst getITerms] {
-            set name [[$pin_iterm getMTerm] getName]
-            if {$name eq "D"} {
-                lappend capture [get_pins [$pin_iterm getName]]
-            } elseif {$name in {Q QN}} {
-                lappend launch [get_pins [$pin_iterm getName]]
-            }
-        }
+        lassign [register_data_pins $inst] capture launch
         if {![llength $capture]} continue
         set capture_slack [worst_pin_slack $capture]
         if {$capture_slack >= $skew_capture_ps} continue
