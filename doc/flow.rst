@@ -575,7 +575,7 @@ cannot be delayed as a whole. In run 21 soft_data[24] to [27], which set the rou
 driver of their own, an RVT BUFx2 beside the leaf buffer on its input net, when their capture slack
 is below 10 ps, their launch slack at least their capture slack plus 12 ps, and their clock, 6 ps
 later, stays within 295 ps at the estimate or the latest register clock before the step, whichever
-is later. Driving a few clock pins, the driver arrives 2 to 12 ps after the leaf buffer with its
+is later. Driving a few clock pins, the driver arrives up to about 20 ps after the leaf buffer with its
 20, where a delay cell ahead of the leaf gives 21 to 27 ps. All drivers are placed, the estimate is
 made once, and a driver is taken out again where it gives less than 6 ps or passes the limit. In a
 trial on run 21's placement 66 of 158 drivers were kept, and the tree stage ended at
@@ -880,3 +880,16 @@ a third step, a clock buffer of their own for such registers below their leaf, g
 estimate, and global routing ended as without it (-22.7 ps, TNS -753.2 ps); it was not kept. The
 next attempt is to take these registers off tap 7's leaf within the insertion limit: a tap tree for
 tap 7 with as many levels as the others, or their own buffer with a smaller delay than a BUFx2.
+
+11.7 Attempt 4
+--------------
+
+Run 22 (runs/17-power-run-22.rst) limited the end taps to 50 um of span and raised the hold margin
+from 10 to 14 ps. The extra tree level moved from tap 7 to tap 3, the tree stage ended at -23.2 ps
+against -3.8 ps, and the routed ECO ended at -10.6 ps of setup at soft_data[27], so the limit was
+withdrawn. The hold margin lifted func hold at FF after routing from +2.8 to +10.6 ps, but took the
+tree stage's hold buffers from 2,901 to 5,314. A trial of the register clock drivers (section 7.2)
+on run 21's placement gave soft_data[24] to [27] a driver 7.3 ps later than their leaf, and the
+global route stage's repair ended 2.0 ps better than run 21's (-18.8 against -20.8 ps), still at
+soft_data[27]. No run of this attempt reached the sign-off. What remains is the path itself, 22 SLVT
+cells from u_mimo.g_slot[1].fine[53], and a hold margin raised only where the routed hold fell.

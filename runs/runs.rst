@@ -39,7 +39,7 @@ iteration.
    19   ed7762e  24    route_eco      -21.8     -0.25     6.0        0         0      34,504      117,069  12.1%
    20   8c37093  24    gds            1.7       0.00      5.2        0         0      34,504      117,069  12.1%
    21   0d5f225  24    gds            0.5       0.00      2.8        0         0      34,504      117,069  12.1%
-   22   743105f  24    route_eco      ROUTEWNS  ROUTETNS  ROUTEHOLD  0         0      34,504      117,069  12.1%
+   22   743105f  24    route_eco      -10.6     -0.08     10.6       0         0      34,504      117,069  12.1%
    ===  =======  ====  =============  ========  ========  =========  ========  =====  ==========  =======  =====
 
 The cells are those after synthesis for runs that stop there, and those after placement without

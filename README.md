@@ -94,8 +94,11 @@ margin (+1.7 ps against +5 ps after the routed ECO) and core_clk insertion (301.
 300 ps). The third attempt, run 21 at commit 0d5f225 (runs/16-power-run-21.rst), buffered the clock
 trunk and balanced the branches by their drivers' flavour; its tree stage and global route ended
 better than run 20's, but after the routed ECO the flow's own setup margin was +0.5 ps and func hold
-at FF +2.8 ps, both against +5 ps, and its sign-off was not read. Release 1.1 is therefore not made,
-its views are not committed, and the figures of the table above remain those of release 1.0.
+at FF +2.8 ps, both against +5 ps, and its sign-off was not read. The fourth attempt, run 22 at
+commit 743105f (runs/17-power-run-22.rst), raised the hold margin, which brought func hold at FF to
++10.6 ps after routing, but its tap limit cost setup (-10.6 ps after the routed ECO) and was
+withdrawn; it was not signed off. Release 1.1 is therefore not made, its views are not committed,
+and the figures of the table above remain those of release 1.0.
 
 Release 1.0 stays buildable: `git checkout 112500e` and `make signoff` from an empty build folder
 rebuild it, as run 16 did, with SIGNOFF PASS and the figures of run 15 to the digit.
