@@ -59,13 +59,15 @@ The flow's own extraction before and after the routed ECO (route_eco.rpt) gave, 
    before  func   FF      208.6      9.1
    after   func   SS      -10.6      32.8
    after   func   FF      208.7      10.6
+   before  shift  FF                 10.7
+   after   shift  FF                 10.6
    ======  =====  ======  =========  ========
 
 The setup repair by threshold swaps ended at -10.7 ps at soft_data[27] (TNS -76.3 ps, 51 endpoints
 below its margin), and the recovery kept 1,928 swaps from SLVT to LVT and 4,241 from LVT to RVT. The
 hold margin of 14 ps did its part: func hold at FF rose from run 21's +2.8 ps to +10.6 ps. Setup at
-SS missed by 15.6 ps against +5 ps, from the tree. The rows of shift were still being timed when
-this record was written and are not given.
+SS missed by 15.6 ps against +5 ps, from the tree. Hold in shift at FF was +10.6 ps after the ECO
+(run 21: +7.0 ps).
 
 3. Trial of register clock drivers
 ==================================
