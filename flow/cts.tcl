@@ -433,7 +433,7 @@ proc sinks_below {net_name} {
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} continue
             set inst [$iterm getInst]
-            if {[regexp {^(clkbuf|clock_delay|clock_macro|clock_skew_register)} [$inst getName]]} {
+            if {[regexp {^(clkbuf|clock_delay|clock_macro)} [$inst getName]]} {
                 lappend todo [[$inst findITerm Y] getNet]
             } elseif {[$iterm isClocked] || [[$inst getMaster] isBlock]} {
                 lappend pins [get_pins [$iterm getName]]

@@ -236,16 +236,8 @@ set setup_margin_ps        0
 set skew_capture_ps        10
 set skew_step_ps           14
 set skew_rounds            2
-# Registers that capture setup misses on a leaf that cannot be delayed as a whole get a clock driver
-# of their own beside the leaf buffer, on its input net, kept where it clocks them at least
-# skew_register_ps later than the leaf did and never past skew_register_latest_ps at the estimate
-# (flow/useful_skew.tcl).
-set skew_register_cell     BUFx2_ASAP7_75t_R
-set skew_register_ps       6
-set skew_register_latest_ps 295
-# Run 13's routed hold at FF was up to 7 ps below the estimate that repair had met with 5 ps, and
-# run 21's 7.2 ps below the 10 ps met (recon_cos[16]/SI, +2.8 ps routed, against +5 ps wanted).
-set hold_margin_ps         14
+# Run 13's routed hold at FF was up to 7 ps below the estimate that repair had met with 5 ps.
+set hold_margin_ps         10
 # Extra hold margin in shift at the synchronizers' first stages, on top of the shift constraints'
 # hold uncertainty. Run 14 missed hold there by 4.1 ps after routing, from +10 ps.
 set sync_hold_extra_ps     20

@@ -31,21 +31,6 @@ proc worst_pin_slack {pins} {
     return $worst
 }
 
-# Capture pins (D) and launch pins (Q, QN) of a register
-proc register_data_pins {inst} {
-    set capture {}
-    set launch  {}
-    foreach pin_iterm [$inst getITerms] {
-        set name [[$pin_iterm getMTerm] getName]
-        if {$name eq "D"} {
-            lappend capture [get_pins [$pin_iterm getName]]
-        } elseif {$name in {Q QN}} {
-            lappend launch [get_pins [$pin_iterm getName]]
-        }
-    }
-    return [list $capture $launch]
-}
-
 # Registers on a leaf net: their capture pins (D) and launch pins (Q, QN)
 proc leaf_register_pins {net} {
     set capture {}
@@ -56,9 +41,14 @@ proc leaf_register_pins {net} {
         set inst [$iterm getInst]
         if {[[$inst getMaster] isBlock]} continue
         lappend clocks [get_pins [$iterm getName]]
-        lassign [register_data_pins $inst] register_capture register_launch
-        lappend capture {*}$register_capture
-        lappend launch {*}$register_launch
+        foreach pin_iterm [$inst getITerms] {
+            set name [[$pin_iterm getMTerm] getName]
+            if {$name eq "D"} {
+                lappend capture [get_pins [$pin_iterm getName]]
+            } elseif {$name in {Q QN}} {
+                lappend launch [get_pins [$pin_iterm getName]]
+            }
+        }
     }
     return [list $capture $launch $clocks]
 }
@@ -110,87 +100,6 @@ for {set round 0} {$round < $skew_rounds} {incr round} {
     }
     puts $skew_report "round $round: $added leaves delayed"
     if {!$added} break
-    detailed_placement
-    estimate_parasitics -placement
-}
-puts $skew_report [format "wns after the leaves %.1f ps" [sta::worst_slack -max]]
-
-# Registers with a driver of their own
-#
-# A leaf can hold registers that capture a miss beside registers that launch close paths, so that
-# it cannot be delayed as a whole. On run 21's tree, tap 7's leaf 34 held soft_data[24] to [27],
-# which captured the worst paths of the routed database (+0.5 ps at SS), beside
-# u_mimo.carrier_offset registers that launched with 18 to 38 ps of slack at the estimate. Such
-# registers leave the leaf for a clock driver of their own, placed beside the leaf buffer and
-# driven from its input net. Driving a few clock pins, an RVT BUFx2 arrives a few ps after the leaf
-# buffer does with 20, where a delay cell ahead of the leaf gives 21 to 27 ps.
-# A register qualifies when its capture slack is below skew_capture_ps, its launch slack is at
-# least its capture slack plus twice skew_register_ps, and its clock stays at or below
-# skew_register_latest_ps, or the latest register clock before the step where that is later.
-set register_latest [expr {max($skew_latest, $skew_register_latest_ps)}]
-set register_drivers 0
-set register_groups {}
-foreach leaf $skew_leaves {
-    set moved {}
-    foreach iterm [$leaf getITerms] {
-        if {[$iterm isOutputSignal] || ![$iterm isClocked]} continue
-        set inst [$iterm getInst]
-        if {[[$inst getMaster] isBlock]} continue
-        lassign [register_data_pins $inst] capture launch
-        if {![llength $capture]} continue
-        set capture_slack [worst_pin_slack $capture]
-        if {$capture_slack >= $skew_capture_ps} continue
-        set launch_slack [worst_pin_slack $launch]
-        if {$launch_slack < $capture_slack + 2 * $skew_register_ps} continue
-        set clock [get_property [get_pins [$iterm getName]] arrival_max_rise]
-        if {$clock + $skew_register_ps > $register_latest} continue
-        lappend moved $iterm
-        puts $skew_report [format "register %-40s capture %7.1f  launch %7.1f  clock %6.1f ps" \
-            [$inst getName] $capture_slack $launch_slack $clock]
-    }
-    if {![llength $moved]} continue
-
-    set clock_pins {}
-    foreach iterm $moved { lappend clock_pins [get_pins [$iterm getName]] }
-    set before [latest_arrival $clock_pins]
-    set leaf_buffer [[$leaf getFirstOutput] getInst]
-    lassign [location_um $leaf_buffer] x y
-    set name clock_skew_register_[incr register_drivers]
-    set driver [new_cell $skew_register_cell $name $x $y]
-    set net [new_net ${name}_net]
-    [$driver findITerm A] connect [[$leaf_buffer findITerm A] getNet]
-    [$driver findITerm Y] connect $net
-    foreach iterm $moved {
-        $iterm disconnect
-        $iterm connect $net
-    }
-    lappend register_groups [list $name $driver $net $leaf $moved $clock_pins $before]
-}
-
-# A driver is kept where it clocks its registers at least skew_register_ps later than the leaf did
-# and within the limit, and is taken out again elsewhere. The estimate is made once for all.
-estimate_parasitics -placement
-set kept 0
-foreach group $register_groups {
-    lassign $group name driver net leaf moved clock_pins before
-    set after [latest_arrival $clock_pins]
-    if {$after - $before >= $skew_register_ps && $after <= $register_latest} {
-        puts $skew_report [format "driver %s on %s: %d registers, clock %.1f to %.1f ps" \
-            $name [$leaf getName] [llength $moved] $before $after]
-        incr kept
-        continue
-    }
-    foreach iterm $moved {
-        $iterm disconnect
-        $iterm connect $leaf
-    }
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
-    puts $skew_report [format "driver %s on %s taken out: %d registers, clock %.1f to %.1f ps" \
-        $name [$leaf getName] [llength $moved] $before $after]
-}
-puts $skew_report "registers with a driver of their own: $kept drivers kept of $register_drivers"
-if {$register_drivers} {
     detailed_placement
     estimate_parasitics -placement
 }
