@@ -571,15 +571,13 @@ each round are in cts_useful_skew.rpt.
 A leaf can hold registers that capture a miss beside registers that launch close paths, and then it
 cannot be delayed as a whole. In run 21 soft_data[24] to [27], which set the routed setup margin
 (+0.5 ps), shared tap 7's leaf 34 with u_mimo.carrier_offset registers that launched with 18 to
-38 ps of slack at the estimate. After the leaf rounds, such registers leave their leaf for a clock
-driver of their own, an RVT BUFx2 beside the leaf buffer on its input net, when their capture slack
-is below 10 ps, their launch slack at least their capture slack plus 12 ps, and their clock, 6 ps
-later, stays within 295 ps at the estimate or the latest register clock before the step, whichever
-is later. Driving a few clock pins, the driver arrives up to about 20 ps after the leaf buffer with its
-20, where a delay cell ahead of the leaf gives 21 to 27 ps. All drivers are placed, the estimate is
-made once, and a driver is taken out again where it gives less than 6 ps or passes the limit. In a
-trial on run 21's placement 66 of 158 drivers were kept, and the tree stage ended at
--3.0 ps (TNS -14.9 ps) against run 21's -3.8 ps (TNS -17.2 ps).
+38 ps of slack at the estimate. A third step, tried on run 21's placement and not kept, gave such
+registers a clock driver of their own, an RVT BUFx2 beside the leaf buffer on its input net, where
+it clocked them at least 6 ps later within 295 ps at the estimate: on run 21's placement 66 of 158
+drivers were kept, the tree stage ended at -3.0 ps (TNS -14.9 ps) against run 21's -3.8 ps (TNS
+-17.2 ps), and the global route stage's repair at -18.8 ps against -20.8 ps, still at soft_data[27].
+Those paths start and end at LVT scan flops, which the repair may not swap, and the routed ECO now
+gives such registers a faster flavour instead (section 8).
 
 The figures are estimates with every clock wire on M5. The insertion and skew of every domain, per
 tap and per gate, at SS and FF, are measured on the final database by the project's clock check,
@@ -612,10 +610,12 @@ The SDC is read again with clock_tree_built set, so clocks are propagated and th
 from the mean arrival. Both corners are loaded: setup is repaired at SS with scan_en held at 0, and
 hold at SS and FF with scan_en free, so that the scan paths get hold repair along with the
 functional ones. A shift path timed at the functional period is not a real path, so setup repair
-runs before scan_en is freed. Hold is repaired to a margin of 14 ps. Run 13's routed hold at FF fell
+runs before scan_en is freed. Hold is repaired to a margin of 10 ps. Run 13's routed hold at FF fell
 up to 7 ps below the estimate that repair had met with 5 ps, and run 21's fell 7.2 ps below the
 10 ps met, to +2.8 ps at recon_cos[16]/SI (a scan path from the capture gate's branch into tap 2),
-against the +5 ps that the routed database must keep. Slew and capacitance are
+against the +5 ps that the routed database must keep. A margin of 14 ps in run 22 lifted that to
++10.6 ps but took the tree stage's hold buffers from 2,901 to 5,314, so the margin stays at 10 ps
+and the routed ECO gives the register that launches such a path a slower flavour (section 8). Slew and capacitance are
 repaired 10% below their limits, because run 13's one slew miss (330.7 ps against 320 ps at SS) was
 a 140 um net that repair had left at the limit.
 
@@ -687,8 +687,30 @@ pass ended with 1,086 violations and the second was at 442 after 90% of the desi
 u_recon.piece[0][13]), whose net it was already routing, so destroying that net's wire could not
 help. The stage
 now runs with eco_reroute at 0: setup is repaired by threshold swaps alone, which keep every cell's
-layout and every wire, and the stage fails if any cell changed more than its flavour. Hold misses
-after detailed routing then stay open.
+layout and every wire, and the stage fails if any cell changed more than its flavour.
+
+The repair may not swap scan flops, which are left out of its cells so that it neither maps nor
+sizes them, and in run 21 the paths that set the routed setup margin started and ended at LVT scan
+flops: soft_data[24] to [27], at +0.5 to +2.2 ps after the routed ECO, ran from
+u_mimo.g_slot[1].fine[53] (84.0 ps from clock to output at SS) to the soft_data registers, and no
+other endpoint lay below +10.1 ps. After the repair, the register flavour step of
+flow/vt_recover.tcl therefore swaps registers alone. First, each register that launches a path
+below 10 ps of hold at any corner takes the next slower flavour where its own setup slack and that
+of the pins driving it stay at or above the ECO's 10 ps or do not fall. Then each register at either
+end of a path below 12 ps of setup takes the next faster flavour where the hold at its data pins, on
+the paths it launches and at the pins driving it stays at or above 7 ps or does not fall: 2 ps above
+the +5 ps that the routed database must keep at FF, since the sign-off's hold at FF was up to 2 ps
+below the flow's on run 12, while the ECO's 10 ps would leave out every register that launches a
+scan path, whose hold repair stopped at 10 ps. A register moved one way is not moved the other, and a
+round goes back as a whole when the worst slack of the other kind falls below its floor and its start.
+The swaps join the ECO's swap list, so they keep every wire, and route_eco_vt_registers.rpt lists
+them. A trial of the first version, which ran the setup side first, on run 21's routed database made
+12 registers faster and 159 slower: setup at SS went from +0.5 to +3.7 ps, hold at FF from +2.9 to
++8.5 ps in func and from +7.0 to +8.5 ps in shift. In that trial fine[53] went back; alone, on the
+trial's final database, its SLVT flavour took its paths from +3.7 to +23.6 ps and kept 15.7 ps of
+hold at its scan input and 31.0 ps on the paths it launches, so a hold miss elsewhere on the net of a
+pin driving it is the likely cause, and the hold side now runs first. The step took 26 minutes of
+the stage, since each pass reads the extracted parasitics again for the three corners.
 
 The final stage fills the rows with filler cells of all three flavours and writes final.odb and
 final.def. flow/gds.py streams the DEF with KLayout and merges the kit's cell GDS. The kit has no

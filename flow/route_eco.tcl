@@ -122,11 +122,27 @@ if {!$eco_reroute} {
         }
     }
     puts "route_eco: $sized_back resized cells back to their masters"
+    set vt_spef $out/route_eco_before.spef
+    step_done size_back
+
+    # Register flavour (doc/flow.rst, section 7.3): the scan flops at the ends of the paths that
+    # the repair left below the setup target take a faster flavour, and those that launch paths
+    # below the hold target a slower one.
+    set registers [vt_registers $vt_register_setup_ps $vt_register_hold_ps $eco_setup_margin_ps \
+        $vt_register_hold_floor_ps $vt_register_rounds]
+    set register_file [open $out/route_eco_vt_registers.rpt w]
+    puts $register_file "# flow/vt_recover.tcl: register flavour in the routed ECO, targets setup\
+        $vt_register_setup_ps ps, hold $vt_register_hold_ps ps, floors setup $eco_setup_margin_ps ps,\
+        hold $vt_register_hold_floor_ps ps"
+    dict for {name old} $registers {
+        puts $register_file [format "%-60s %-24s -> %s" $name $old [[[$block findInst $name] getMaster] getName]]
+    }
+    puts $register_file [format "total %d" [dict size $registers]]
+    close $register_file
+    step_done register_flavour
 
     # Threshold recovery (doc/flow.rst, section 11.3): cells with setup slack to spare take the next
     # slower flavour, which draws less power, and the cells that lose too much go back.
-    source flow/vt_recover.tcl
-    set vt_spef $out/route_eco_before.spef
     set recovered [vt_recover $vt_recover_setup_ps $vt_recover_hold_ps $vt_recover_step_ps $vt_recover_rounds]
     set recover_count {}
     dict for {name old} $recovered {

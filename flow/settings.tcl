@@ -274,5 +274,15 @@ set vt_recover_setup_ps   15
 set vt_recover_hold_ps    15
 set vt_recover_step_ps    10
 set vt_recover_rounds     2
+# Register flavour in the routed ECO (flow/vt_recover.tcl): the scan flops at both ends of a path
+# below the setup target take the next faster flavour, and the one that launches a path below the
+# hold target the next slower. A register made slower keeps the ECO's setup margin. One made faster
+# keeps 7 ps of hold, 2 ps above the +5 ps that the routed database must keep at FF, since the
+# sign-off's hold at FF was up to 2 ps below the flow's in run 12; the ECO's 10 ps would leave out
+# every register that launches a scan path, whose hold repair stopped at 10 ps.
+set vt_register_setup_ps  12
+set vt_register_hold_ps   10
+set vt_register_hold_floor_ps 7
+set vt_register_rounds    2
 set eco_route_iterations  8
 set eco_route_retries     3

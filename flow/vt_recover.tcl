@@ -221,6 +221,157 @@ proc vt_round {setup_floor hold_floor step_ps} {
     return $swapped
 }
 
+# Next faster flavour of a master, or nothing
+proc vt_faster {name} {
+    if {[regexp {^(.*)_ASAP7_75t_R$} $name -> base]} { return ${base}_ASAP7_75t_L }
+    if {[regexp {^(.*)_ASAP7_75t_L$} $name -> base]} { return ${base}_ASAP7_75t_SL }
+    return {}
+}
+
+# Slacks of a register in ps: worst setup over its signal pins, worst hold at its data pins and at
+# its outputs (the paths that it launches), and worst setup and hold at the pins driving it. Pins
+# without a constrained path (a scan enable held by case analysis) are passed over, and a kind
+# with none is INF.
+proc vt_register_slacks {cell} {
+    set setup INF
+    set hold INF
+    set launch INF
+    foreach pin [get_pins -of_objects $cell] {
+        if {[get_property $pin lib_pin_name] eq "CLK"} continue
+        set slack [get_property $pin slack_max]
+        if {[string is double -strict $slack] && ($setup eq "INF" || $slack < $setup)} { set setup $slack }
+        set slack [get_property $pin slack_min]
+        if {![string is double -strict $slack]} continue
+        if {[get_property $pin direction] eq "input"} {
+            if {$hold eq "INF" || $slack < $hold} { set hold $slack }
+        } elseif {$launch eq "INF" || $slack < $launch} {
+            set launch $slack
+        }
+    }
+    return [concat [list $setup $hold $launch] [vt_driver_slacks $cell]]
+}
+
+# The database name of the register at one end of a path (a pin of its clock or data), or nothing
+# for a port or a cell that is not a register. Clock gates are left out.
+proc vt_path_register {pin} {
+    set cells [get_cells -quiet -of_objects $pin]
+    if {![llength $cells]} { return {} }
+    set plain [get_full_name $cells]
+    if {![dict exists $::vt_names $plain]} { return {} }
+    set name [dict get $::vt_names $plain]
+    set master [[[ord::get_db_block] findInst $name] getMaster]
+    if {![$master isSequential] || [string match ICG* [$master getName]]} { return {} }
+    return $name
+}
+
+# The database name of the register that launches a path, given its pins from the endpoint back:
+# the first register before the endpoint, or nothing for a path from a port or a clock gate. The
+# pins of a propagated clock follow the register's clock pin, so the search stops at the first
+# register.
+proc vt_path_launch {pins} {
+    foreach pin [lrange $pins 1 end] {
+        if {[catch {get_cells -quiet -of_objects $pin} cells] || ![llength $cells]} { return {} }
+        set master [[ord::get_db] findMaster [get_property $cells ref_name]]
+        if {$master ne "NULL" && [$master isSequential]} { return [vt_path_register $pin] }
+    }
+    return {}
+}
+
+# Register flavour (doc/flow.rst, section 7.3). The repair may not swap a scan flop (they are
+# left out of its cells, so that it neither maps nor sizes them), so the registers at the two ends
+# of a path below the setup target take the next faster flavour, and the registers that launch a
+# path below the hold target the next slower one. A swap goes back when the cell's own slack of
+# the other kind, or that of a pin driving it, falls below the floor and below its value before,
+# and a round goes back as a whole when the mode's worst slack of the other kind does. A register
+# moved one way is not moved the other way. Returns the swaps kept, name to old master.
+proc vt_registers {setup_target hold_target setup_floor hold_floor rounds} {
+    set block [ord::get_db_block]
+    vt_timer_cells
+    set kept {}
+    set moved {}
+    # Hold first: a register made faster is judged on the hold of the pins that drive it, which can
+    # share paths with the hold misses that the slower launch registers then lift.
+    foreach kind {min max} {
+        for {set round 1} {$round <= $rounds} {incr round} {
+            set target [expr {$kind eq "max" ? $setup_target : $hold_target}]
+            set names {}
+            dict for {end state} [vt_endpoints $kind $target] {
+                set pins [lindex $state 1]
+                set ends [list [vt_path_launch $pins]]
+                if {$kind eq "max"} { lappend ends [vt_path_register [lindex $pins 0]] }
+                foreach name $ends {
+                    if {$name eq "" || ([dict exists $moved $name] && [dict get $moved $name] ne $kind)} continue
+                    dict set names $name 1
+                }
+            }
+            set worst_setup [sta::worst_slack -max]
+            set worst_hold  [sta::worst_slack -min]
+            set before {}
+            set swapped {}
+            foreach name [dict keys $names] {
+                set old [[[$block findInst $name] getMaster] getName]
+                set new [expr {$kind eq "max" ? [vt_faster $old] : [vt_slower $old]}]
+                if {$new eq "" || [[ord::get_db] findMaster $new] eq "NULL"} continue
+                set cell [dict get $::vt_cells $name]
+                dict set before $name [vt_register_slacks $cell]
+                dict set swapped $name $old
+            }
+            if {![dict size $swapped]} break
+            dict for {name old} $swapped {
+                vt_swap $name [expr {$kind eq "max" ? [vt_faster $old] : [vt_slower $old]}]
+            }
+            vt_parasitics
+            set tried [dict size $swapped]
+            for {set pass 1} {$pass <= 20} {incr pass} {
+                set back {}
+                dict for {name old} $swapped {
+                    set cell [dict get $::vt_cells $name]
+                    lassign [dict get $before $name] setup0 hold0 launch0 driver_setup0 driver_hold0
+                    lassign [vt_register_slacks $cell] setup hold launch driver_setup driver_hold
+                    if {$kind eq "max"} {
+                        set bad [expr {[vt_below $hold $hold0 $hold_floor] || [vt_below $launch $launch0 $hold_floor] ||
+                            [vt_below $driver_hold $driver_hold0 $hold_floor]}]
+                    } else {
+                        set bad [expr {[vt_below $setup $setup0 $setup_floor] || [vt_below $driver_setup $driver_setup0 $setup_floor]}]
+                    }
+                    if {$bad} {
+                        lappend back $name
+                        puts [format "vt_registers: %s back, setup %s hold %s launch %s driver %s %s ps, before %s %s %s %s %s" \
+                            $name $setup $hold $launch $driver_setup $driver_hold $setup0 $hold0 $launch0 \
+                            $driver_setup0 $driver_hold0]
+                    }
+                }
+                if {![llength $back]} break
+                foreach name $back {
+                    vt_swap $name [dict get $swapped $name]
+                    dict unset swapped $name
+                }
+                vt_parasitics
+                puts "vt_registers: $kind round $round pass $pass, [llength $back] registers back"
+            }
+            if {$pass > 20} { error "vt_registers: swapped registers still below the floor after 20 passes" }
+            set setup_after [sta::worst_slack -max]
+            set hold_after  [sta::worst_slack -min]
+            if {($kind eq "max" && [vt_below $hold_after $worst_hold $hold_floor]) ||
+                ($kind eq "min" && [vt_below $setup_after $worst_setup $setup_floor])} {
+                dict for {name old} $swapped { vt_swap $name $old }
+                vt_parasitics
+                puts [format "vt_registers: %s round %d undone, worst setup %.1f ps and hold %.1f ps" \
+                    $kind $round $setup_after $hold_after]
+                break
+            }
+            puts [format "vt_registers: %s round %d, %d of %d registers kept, worst setup %.1f ps, hold %.1f ps" \
+                $kind $round [dict size $swapped] $tried $setup_after $hold_after]
+            if {![dict size $swapped]} break
+            dict for {name old} $swapped {
+                if {![dict exists $kept $name]} { dict set kept $name $old }
+                dict set moved $name $kind
+            }
+        }
+    }
+    return $kept
+}
+
 # Every step of flavour, with the worst slack of the mode checked at the end: a round that
 # leaves the design's worst setup or hold slack below both its start and the floor goes back
 # as a whole, since its loads may have slowed a path that passes no swapped cell.
