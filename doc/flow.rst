@@ -712,6 +712,19 @@ hold at its scan input and 31.0 ps on the paths it launches, so a hold miss else
 pin driving it is the likely cause, and the hold side now runs first. The step took 26 minutes of
 the stage, since each pass reads the extracted parasitics again for the three corners.
 
+Before the register step, a clock trim of flow/vt_recover.tcl reads the latency of every core_clk
+sink (register, latch and macro clock pins, rising edge, late derate, from the port, as the clock
+check reads it) at the slowest corner. While the skew exceeds 55 ps, 5 ps inside the plan's 60 ps,
+the buffer on the clock net of each sink earlier than the latest minus 55 ps takes the next slower
+flavour, and that of each sink later than the earliest plus 55 ps the next faster, at most two
+rounds. A buffer goes back when a pin of its sinks' cells falls below 10 ps of setup or 7 ps of
+hold and below its value before, and a round goes back when the skew does not fall;
+route_eco_clock_trim.rpt lists the swaps. The clock check of run 21's final database read 237.3 to
+297.3 ps at SS, 60.1 ps of skew, the earliest sinks on the capture gate's leaves. In a session of
+its own on that database, with SS and FF, the trim made eight of those leaves RVT and one Stokes
+leaf SLVT, and the core_clk sinks then lay between 242.4 and 293.0 ps (50.6 ps), with the worst
+setup unchanged (+0.5 ps) and the worst hold from +2.8 to +4.4 ps.
+
 The final stage fills the rows with filler cells of all three flavours and writes final.odb and
 final.def. flow/gds.py streams the DEF with KLayout and merges the kit's cell GDS. The kit has no
 layout for any of its SRAM macros, so all six are empty cells in the GDS, and gds.py stops on any

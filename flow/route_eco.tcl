@@ -125,7 +125,33 @@ if {!$eco_reroute} {
     set vt_spef $out/route_eco_before.spef
     step_done size_back
 
-    # Register flavour (doc/flow.rst, section 7.3): the scan flops at the ends of the paths that
+    # Clock trim (doc/flow.rst, section 8): the clock buffers that drive the earliest and the latest
+    # sinks of core_clk take a slower or a faster flavour while its skew exceeds the target.
+    proc skew_of {latency} {
+        set values [lsort -real [dict values $latency]]
+        return [list [lindex $values 0] [lindex $values end]]
+    }
+    vt_timer_cells
+    set trim_before [skew_of [vt_clock_latency $clock_trim_clock]]
+    set trimmed [vt_clock_trim $clock_trim_clock $clock_trim_skew_ps $clock_trim_rounds $eco_setup_margin_ps \
+        $vt_register_hold_floor_ps]
+    set trim_after [skew_of [vt_clock_latency $clock_trim_clock]]
+    set trim_file [open $out/route_eco_clock_trim.rpt w]
+    puts $trim_file "# flow/vt_recover.tcl: clock trim in the routed ECO, $clock_trim_clock skew target\
+        $clock_trim_skew_ps ps at the slowest corner, floors setup $eco_setup_margin_ps ps, hold\
+        $vt_register_hold_floor_ps ps"
+    foreach {phase range} [list before $trim_before after $trim_after] {
+        lassign $range low high
+        puts $trim_file [format "%-7s min %6.1f ps  max %6.1f ps  skew %5.1f ps" $phase $low $high [expr {$high - $low}]]
+    }
+    dict for {name old} $trimmed {
+        puts $trim_file [format "%-60s %-24s -> %s" $name $old [[[$block findInst $name] getMaster] getName]]
+    }
+    puts $trim_file [format "total %d" [dict size $trimmed]]
+    close $trim_file
+    step_done clock_trim
+
+    # Register flavour (doc/flow.rst, section 8): the scan flops at the ends of the paths that
     # the repair left below the setup target take a faster flavour, and those that launch paths
     # below the hold target a slower one.
     set registers [vt_registers $vt_register_setup_ps $vt_register_hold_ps $eco_setup_margin_ps \

@@ -284,5 +284,11 @@ set vt_register_setup_ps  12
 set vt_register_hold_ps   10
 set vt_register_hold_floor_ps 7
 set vt_register_rounds    2
+# Clock trim in the routed ECO (flow/vt_recover.tcl): while the core_clk skew at the slowest corner
+# exceeds the target, the clock buffers that drive its earliest and latest sinks take a slower or a
+# faster flavour. The target keeps 5 ps of the plan's 60 ps in hand; run 21 ended at 60.1 ps.
+set clock_trim_clock      core_clk
+set clock_trim_skew_ps    55
+set clock_trim_rounds     2
 set eco_route_iterations  8
 set eco_route_retries     3

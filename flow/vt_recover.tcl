@@ -277,7 +277,7 @@ proc vt_path_launch {pins} {
     return {}
 }
 
-# Register flavour (doc/flow.rst, section 7.3). The repair may not swap a scan flop (they are
+# Register flavour (doc/flow.rst, section 8). The repair may not swap a scan flop (they are
 # left out of its cells, so that it neither maps nor sizes them), so the registers at the two ends
 # of a path below the setup target take the next faster flavour, and the registers that launch a
 # path below the hold target the next slower one. A swap goes back when the cell's own slack of
@@ -370,6 +370,149 @@ proc vt_registers {setup_target hold_target setup_floor hold_floor rounds} {
         }
     }
     return $kept
+}
+
+# Latency of every clock pin of one clock at the registers, latches and macros, in ps from the
+# clock port, rising edge, with the late derate (the project's clock check reads it the same way).
+# A pin reached by more than one clock is left out.
+proc vt_clock_latency {clock_name} {
+    set clock [get_clocks $clock_name]
+    set base [get_property [lindex [get_property $clock sources] 0] arrival_max_rise]
+    set pins [all_registers -clock_pins]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach pin [get_pins -of_objects [dict get $::vt_cells [$inst getName]]] {
+            if {[get_property $pin is_clock]} { lappend pins $pin }
+        }
+    }
+    # The pins are kept by name, since a pattern would read the brackets of a name.
+    set ::vt_clock_pins {}
+    set latency {}
+    foreach pin $pins {
+        set clocks [lmap c [get_property $pin clocks] { get_name $c }]
+        if {$clocks ne $clock_name} continue
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival]} continue
+        dict set latency [get_full_name $pin] [expr {$arrival - $base}]
+        dict set ::vt_clock_pins [get_full_name $pin] $pin
+    }
+    return $latency
+}
+
+# Worst setup and hold slack over the pins of a clock sink's cell but its clock pins, in ps
+proc vt_sink_slacks {cell} {
+    set setup INF
+    set hold INF
+    foreach pin [get_pins -of_objects $cell] {
+        if {[get_property $pin is_clock]} continue
+        set slack [get_property $pin slack_max]
+        if {[string is double -strict $slack] && ($setup eq "INF" || $slack < $setup)} { set setup $slack }
+        set slack [get_property $pin slack_min]
+        if {[string is double -strict $slack] && ($hold eq "INF" || $slack < $hold)} { set hold $slack }
+    }
+    return [list $setup $hold]
+}
+
+# Clock trim (doc/flow.rst, section 8): while the skew of one clock exceeds the target, the clock
+# buffer that drives the earliest sinks takes the next slower flavour and the one that drives the
+# latest the next faster, so that its sinks move towards the middle without a new wire. A buffer
+# goes back when a data pin of its sinks' cells falls below the floor of its kind and below its
+# value before, and a round goes back as a whole when the skew does not fall. Clock gates and the
+# tree above the buffers that drive sinks are left alone. Returns the swaps kept.
+proc vt_clock_trim {clock_name target rounds setup_floor hold_floor} {
+    set block [ord::get_db_block]
+    vt_timer_cells
+    set kept {}
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set latency [vt_clock_latency $clock_name]
+        if {![dict size $latency]} { error "vt_clock_trim: no sink of $clock_name" }
+        set values [lsort -real [dict values $latency]]
+        set low [lindex $values 0]
+        set high [lindex $values end]
+        set skew [expr {$high - $low}]
+        puts [format "vt_clock_trim: round %d, %s from %.1f to %.1f ps, skew %.1f ps" $round $clock_name $low $high $skew]
+        if {$skew <= $target} break
+        # The buffer on each sink's clock net, and the cells of its sinks
+        set moves {}
+        set sinks {}
+        dict for {name value} $latency {
+            if {$value >= $high - $target && $value <= $low + $target} continue
+            set way [expr {$value < $high - $target ? "slower" : "faster"}]
+            set pin [dict get $::vt_clock_pins $name]
+            foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+                set buffer [vt_path_cell $driver]
+                if {$buffer eq ""} continue
+                set master [[$block findInst $buffer] getMaster]
+                if {![string match BUF* [$master getName]]} continue
+                if {[dict exists $moves $buffer] && [dict get $moves $buffer] ne $way} { dict set moves $buffer none; continue }
+                dict set moves $buffer $way
+            }
+        }
+        set swapped {}
+        set before {}
+        dict for {buffer way} $moves {
+            if {$way eq "none"} continue
+            set old [[[$block findInst $buffer] getMaster] getName]
+            set new [expr {$way eq "slower" ? [vt_slower $old] : [vt_faster $old]}]
+            if {$new eq "" || [[ord::get_db] findMaster $new] eq "NULL"} continue
+            set cells {}
+            foreach load [get_pins -quiet -of_objects [get_nets -of_objects [get_pins -of_objects [dict get $::vt_cells $buffer] -filter "direction==output"]]] {
+                if {[get_property $load direction] ne "input"} continue
+                set cell [get_cells -of_objects $load]
+                dict set cells [get_full_name $cell] [list $cell [vt_sink_slacks $cell]]
+            }
+            dict set before $buffer $cells
+            dict set swapped $buffer [list $old $new]
+        }
+        if {![dict size $swapped]} break
+        dict for {buffer change} $swapped { vt_swap $buffer [lindex $change 1] }
+        vt_parasitics
+        for {set pass 1} {$pass <= 20} {incr pass} {
+            set back {}
+            dict for {buffer change} $swapped {
+                dict for {name state} [dict get $before $buffer] {
+                    lassign $state cell slacks
+                    lassign $slacks setup0 hold0
+                    lassign [vt_sink_slacks $cell] setup hold
+                    if {[vt_below $setup $setup0 $setup_floor] || [vt_below $hold $hold0 $hold_floor]} {
+                        lappend back $buffer
+                        puts [format "vt_clock_trim: %s back, %s setup %s hold %s ps, before %s %s" \
+                            $buffer $name $setup $hold $setup0 $hold0]
+                        break
+                    }
+                }
+            }
+            if {![llength $back]} break
+            foreach buffer $back {
+                vt_swap $buffer [lindex [dict get $swapped $buffer] 0]
+                dict unset swapped $buffer
+            }
+            vt_parasitics
+        }
+        if {$pass > 20} { error "vt_clock_trim: buffers still below the floor after 20 passes" }
+        set values [lsort -real [dict values [vt_clock_latency $clock_name]]]
+        set skew_after [expr {[lindex $values end] - [lindex $values 0]}]
+        if {$skew_after >= $skew - 0.05} {
+            dict for {buffer change} $swapped { vt_swap $buffer [lindex $change 0] }
+            vt_parasitics
+            puts [format "vt_clock_trim: round %d undone, skew %.1f ps" $round $skew_after]
+            break
+        }
+        puts [format "vt_clock_trim: round %d kept %d of %d buffers, skew %.1f ps" $round [dict size $swapped] \
+            [dict size $moves] $skew_after]
+        dict for {buffer change} $swapped {
+            if {![dict exists $kept $buffer]} { dict set kept $buffer [lindex $change 0] }
+        }
+    }
+    return $kept
+}
+
+# The database name of the cell of a pin, or nothing for a port
+proc vt_path_cell {pin} {
+    if {[catch {get_cells -quiet -of_objects $pin} cells] || ![llength $cells]} { return {} }
+    set plain [get_full_name $cells]
+    if {![dict exists $::vt_names $plain]} { return {} }
+    return [dict get $::vt_names $plain]
 }
 
 # Every step of flavour, with the worst slack of the mode checked at the end: a round that
