@@ -11,12 +11,15 @@
 # their slack goes back, until no pin of a swapped cell is below the floor. Clock cells, clock
 # gates, macros and cells on unconstrained paths keep their flavour.
 
-# Next slower flavour of a master, or nothing
-proc vt_slower {name} {
-    if {[regexp {^(.*)_ASAP7_75t_SL$} $name -> base]} { return ${base}_ASAP7_75t_L }
-    if {[regexp {^(.*)_ASAP7_75t_L$} $name -> base]}  { return ${base}_ASAP7_75t_R }
-    return {}
+# Next slower or faster flavour of a master, or nothing
+proc vt_next {name way} {
+    set order [expr {$way eq "slower" ? {SL L R} : {R L SL}}]
+    if {![regexp {^(.*)_ASAP7_75t_(SL|L|R)$} $name -> base flavour]} { return {} }
+    set next [lindex $order [expr {[lsearch -exact $order $flavour] + 1}]]
+    return [expr {$next eq "" ? "" : "${base}_ASAP7_75t_$next"}]
 }
+proc vt_slower {name} { vt_next $name slower }
+proc vt_faster {name} { vt_next $name faster }
 
 # Worst setup slack over the signal pins of a cell, and worst hold slack at the data pins of a
 # register, in ps. An unconstrained pin gives INF, and a cell with one is left alone. The clock
@@ -136,6 +139,17 @@ proc vt_swap {name master} {
     replace_cell [dict get $::vt_cells $name] $master
 }
 
+# The named cells of a dict of swaps (name to old master, or to old and new master) take their old
+# masters again and leave the dict, and the parasitics are read again.
+proc vt_send_back {swaps_name names} {
+    upvar 1 $swaps_name swaps
+    foreach name $names {
+        vt_swap $name [lindex [dict get $swaps $name] 0]
+        dict unset swaps $name
+    }
+    vt_parasitics
+}
+
 # One round: every candidate with slack above floor plus step takes the slower flavour, and
 # the cells whose pins then fall below the floor go back. Returns the number kept.
 proc vt_round {setup_floor hold_floor step_ps} {
@@ -179,11 +193,7 @@ proc vt_round {setup_floor hold_floor step_ps} {
         }
         if {![llength $back]} break
         # The cells are read before any goes back, for the same reason.
-        foreach name $back {
-            vt_swap $name [dict get $swapped $name]
-            dict unset swapped $name
-        }
-        vt_parasitics
+        vt_send_back swapped $back
         puts "vt_recover: pass $pass, [llength $back] cells back"
     }
     if {$pass > 20} { error "vt_recover: swapped cells still below the floor after 20 passes" }
@@ -221,23 +231,23 @@ proc vt_round {setup_floor hold_floor step_ps} {
     return $swapped
 }
 
-# Next faster flavour of a master, or nothing
-proc vt_faster {name} {
-    if {[regexp {^(.*)_ASAP7_75t_R$} $name -> base]} { return ${base}_ASAP7_75t_L }
-    if {[regexp {^(.*)_ASAP7_75t_L$} $name -> base]} { return ${base}_ASAP7_75t_SL }
-    return {}
-}
-
 # Slacks of a register in ps: worst setup over its signal pins, worst hold at its data pins and at
 # its outputs (the paths that it launches), and worst setup and hold at the pins driving it. Pins
 # without a constrained path (a scan enable held by case analysis) are passed over, and a kind
 # with none is INF.
 proc vt_register_slacks {cell} {
+    return [concat [vt_pin_slacks $cell] [vt_driver_slacks $cell]]
+}
+
+# Worst setup over the pins of a cell but its clock pins, worst hold at its inputs and worst hold
+# at its outputs, in ps; pins without a constrained path are passed over, and a kind with none is
+# INF.
+proc vt_pin_slacks {cell} {
     set setup INF
     set hold INF
     set launch INF
     foreach pin [get_pins -of_objects $cell] {
-        if {[get_property $pin lib_pin_name] eq "CLK"} continue
+        if {[get_property $pin is_clock]} continue
         set slack [get_property $pin slack_max]
         if {[string is double -strict $slack] && ($setup eq "INF" || $slack < $setup)} { set setup $slack }
         set slack [get_property $pin slack_min]
@@ -248,7 +258,7 @@ proc vt_register_slacks {cell} {
             set launch $slack
         }
     }
-    return [concat [list $setup $hold $launch] [vt_driver_slacks $cell]]
+    return [list $setup $hold $launch]
 }
 
 # The database name of the register at one end of a path (a pin of its clock or data), or nothing
@@ -342,11 +352,7 @@ proc vt_registers {setup_target hold_target setup_floor hold_floor rounds} {
                     }
                 }
                 if {![llength $back]} break
-                foreach name $back {
-                    vt_swap $name [dict get $swapped $name]
-                    dict unset swapped $name
-                }
-                vt_parasitics
+                vt_send_back swapped $back
                 puts "vt_registers: $kind round $round pass $pass, [llength $back] registers back"
             }
             if {$pass > 20} { error "vt_registers: swapped registers still below the floor after 20 passes" }
@@ -401,15 +407,8 @@ proc vt_clock_latency {clock_name} {
 
 # Worst setup and hold slack over the pins of a clock sink's cell but its clock pins, in ps
 proc vt_sink_slacks {cell} {
-    set setup INF
-    set hold INF
-    foreach pin [get_pins -of_objects $cell] {
-        if {[get_property $pin is_clock]} continue
-        set slack [get_property $pin slack_max]
-        if {[string is double -strict $slack] && ($setup eq "INF" || $slack < $setup)} { set setup $slack }
-        set slack [get_property $pin slack_min]
-        if {[string is double -strict $slack] && ($hold eq "INF" || $slack < $hold)} { set hold $slack }
-    }
+    lassign [vt_pin_slacks $cell] setup hold launch
+    if {$launch ne "INF" && ($hold eq "INF" || $launch < $hold)} { set hold $launch }
     return [list $setup $hold]
 }
 
@@ -483,11 +482,7 @@ proc vt_clock_trim {clock_name target rounds setup_floor hold_floor} {
                 }
             }
             if {![llength $back]} break
-            foreach buffer $back {
-                vt_swap $buffer [lindex [dict get $swapped $buffer] 0]
-                dict unset swapped $buffer
-            }
-            vt_parasitics
+            vt_send_back swapped $back
         }
         if {$pass > 20} { error "vt_clock_trim: buffers still below the floor after 20 passes" }
         set values [lsort -real [dict values [vt_clock_latency $clock_name]]]
