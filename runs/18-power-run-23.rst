@@ -1,0 +1,77 @@
+.. ------------------------------------------------------------------
+.. 18-power-run-23.rst : power attempt 5
+.. ------------------------------------------------------------------
+
+=================================
+Run 23: power attempt 5
+=================================
+
+Run 23 was ``make signoff`` from a clean clone of commit 537407b with an empty build folder and the
+locked copy beside it, 8 threads a stage, started at 17:00 UTC. Commit 537407b returns every stage
+before the routed ECO to run 21's inputs (equal tap shares, no register clock drivers, a hold margin
+of 10 ps). During detailed routing, before the routed ECO stage began, the clone was brought to
+commit e7c4b1d, whose changes lie in the routed ECO alone (flow/route_eco.tcl, flow/vt_recover.tcl
+and the settings' Routed ECO section): the clock trim and the register flavour step
+(Implementation flow, section 8). The stamps of the stages before it hash the same inputs at both
+commits, so ``make signoff`` from a clean clone of e7c4b1d runs the same stages. Trials on run 21's
+routed database ran beside it; the detailed router was held (SIGSTOP) for five minutes at its start
+while a trial finished, to keep the two within the machine's memory.
+
+1. Stages
+=========
+
+Slack is at SS with 5% OCV, estimated up to the ECO stage and extracted after detailed routing.
+
+.. table:: Stages of run 23
+
+   ===============  ========  ==========  ==========  ==========================================
+   Stage            Time (s)  WNS (ps)    Hold (ps)   Notes
+   ===============  ========  ==========  ==========  ==========================================
+   synth            689                               117,167 cells, as run 21
+   place            251       -7.3        26.5        place.odb equal to run 21's
+   cts              1,329     -3.8        7.1         cts.rpt equal to run 21's; 406 setup and
+                                                      2,901 hold buffers
+   shift_hold       188                   10.0 (FF)   239 cells, as run 21
+   global_route     3,220     -22.6       5.4         no overflow (18.73% of the resources);
+                                                      TNS -782.9 ps (run 21: -783.8 ps)
+   eco              562       -22.3       10.0
+   route            8,313                             35,083, 4,848, 3,119, 91, 2, 2, 0
+                                                      violations
+   ===============  ========  ==========  ==========  ==========================================
+
+Placement and the tree stage equal run 21's. Global routing did not repeat it to the last digit
+(TNS -782.9 ps against -783.8 ps), so detailed routing differed (4,848 violations after the second
+iteration against 4,675) and the routed database is not run 21's.
+
+2. Routed ECO
+=============
+
+The routed ECO's log gave the figures below, in ps at the flow's own extraction; this record was
+written while the threshold recovery's second round was still running, so the table ends with its
+first round.
+
+.. table:: Routed ECO steps of run 23
+
+   ==========================  ==========  ==========  ============================================
+   Step                        Setup (ps)  Hold (ps)   Notes
+   ==========================  ==========  ==========  ============================================
+   clock trim                                          core_clk 237.2 to 297.9 ps (60.6 ps) before,
+                                                       244.4 to 293.5 ps (49.2 ps) after; 9 capture
+                                                       gate leaves RVT, 1 Stokes leaf SLVT
+   register flavour, hold      -0.5        8.9         158 launch registers slower in two rounds
+   register flavour, setup     +5.1        7.1         17 registers faster in two rounds, among
+                                                       them u_mimo.g_slot[1].fine[53] and
+                                                       soft_data[24] to [27]
+   threshold recovery, round 1 +5.2        7.1         5,330 swaps kept
+   ==========================  ==========  ==========  ============================================
+
+Without the clock trim the core_clk skew of run 23 would have been 60.6 ps at SS against the plan's
+60 ps. The setup figure after the register step, +5.1 ps, is 0.1 ps above the +5 ps that release 1.1
+is to hold, so the margin is met with nothing in hand if the figures after the ECO confirm it.
+
+3. Open
+=======
+
+When this record was written the routed ECO was still running, and fill, GDS, views and the
+sign-off had not started. The figures after the ECO (route_eco.rpt, both modes), the clock check,
+the power figure and the sign-off's verdict are still to be read, and release 1.1 is not made.
