@@ -46,9 +46,23 @@ iteration against 4,675) and the routed database is not run 21's.
 2. Routed ECO
 =============
 
-The routed ECO's log gave the figures below, in ps at the flow's own extraction; this record was
-written while the threshold recovery's second round was still running, so the table ends with its
-first round.
+The flow's own extraction before and after the routed ECO (route_eco.rpt) gave, in ps:
+
+.. table:: Routed ECO of run 23
+
+   ======  =====  ======  =========  ========
+   Phase   Mode   Corner  Setup WNS  Hold WNS
+   ======  =====  ======  =========  ========
+   before  func   SS      -0.5       28.1
+   before  func   FF      204.2      2.7
+   after   func   SS      +5.2       23.6
+   after   func   FF      202.3      7.1
+   before  shift  FF                 6.5
+   after   shift  FF                 7.1
+   ======  =====  ======  =========  ========
+
+The hold at the memory pins was +13.6 ps before and +16.4 ps after in both modes. The stage took
+its steps in this order, with the figures of its log:
 
 .. table:: Routed ECO steps of run 23
 
@@ -62,16 +76,19 @@ first round.
    register flavour, setup     +5.1        7.1         17 registers faster in two rounds, among
                                                        them u_mimo.g_slot[1].fine[53] and
                                                        soft_data[24] to [27]
-   threshold recovery, round 1 +5.2        7.1         5,330 swaps kept
+   threshold recovery          +5.2        7.1         5,543 swaps kept: 711 SLVT to LVT, 1,256
+                                                       SLVT to RVT, 3,576 LVT to RVT; 3,302 s,
+                                                       36.0 GB
    ==========================  ==========  ==========  ============================================
 
 Without the clock trim the core_clk skew of run 23 would have been 60.6 ps at SS against the plan's
-60 ps. The setup figure after the register step, +5.1 ps, is 0.1 ps above the +5 ps that release 1.1
-is to hold, so the margin is met with nothing in hand if the figures after the ECO confirm it.
+60 ps. The setup margin after the ECO, +5.2 ps, is 0.2 ps above the +5 ps that release 1.1 is to
+hold, and hold at FF, +7.1 ps in both modes, is 2.1 ps above it. The stage took 36.0 GB at its
+peak (run 21: 24.0 GB), so no other large session may run beside it.
 
 3. Open
 =======
 
-When this record was written the routed ECO was still running, and fill, GDS, views and the
-sign-off had not started. The figures after the ECO (route_eco.rpt, both modes), the clock check,
-the power figure and the sign-off's verdict are still to be read, and release 1.1 is not made.
+When this record was written fill and GDS were running, and the views and the sign-off had not
+started. The clock check on the final database, the power figure and the sign-off's verdict are
+still to be read, and release 1.1 is not made.

@@ -73,12 +73,12 @@ taps otherwise. Hold was not reported before run 06. The records are:
   (run 22, stopped after the routed ECO), and a trial of clock drivers of their own for registers
   that capture misses
 - 18-power-run-23.rst: power attempt 5, run 21's stages with a clock trim and a register flavour step
-  in the routed ECO (run 23, recorded during its routed ECO)
+  in the routed ECO (run 23, recorded before its sign-off)
 
 Run 11 is a trial of the clock tree and global routing stages on the placed database of run 10,
 with the old chain order, and its slack is that of two scan_in paths. Run 12 rebuilt everything;
 its slack is that of the ECO stage on global routing estimates, and the sign-off figures of its
-final database are in its record. Run 23's slack and hold are those of its routed ECO's log after the first round of the threshold recovery (func, SS and the worst corner). Run 19 stops at its routed ECO in this table, and run 18 is left out (its detailed route was
+final database are in its record. Run 23's slack is the flow's own extraction after the routed ECO (setup func SS) and its hold the worst of both modes at FF. Run 19 stops at its routed ECO in this table, and run 18 is left out (its detailed route was
 stopped). The slack of runs 13 to 17, 19 and 20 is the flow's own extraction after the routed ECO
 (setup func SS), and their hold the worst of both modes (shift FF in runs 13 and 14, func FF in run
 15, both at FF in runs 17 and 20), in run 19 of func alone. The picture place.png shows the placed design of run 10 and

@@ -100,9 +100,9 @@ commit 743105f (runs/17-power-run-22.rst), raised the hold margin, which brought
 withdrawn; it was not signed off. The fifth attempt, run 23 (runs/18-power-run-23.rst), keeps run
 21's stages and adds two steps to the routed ECO, which swap flavours only: a clock trim of the
 core_clk leaves, which took the skew from 60.6 to 49.2 ps at SS, and a register flavour step for
-the scan flops that the repair may not swap, which took setup at SS from -0.5 to +5.1 ps with func
-hold at FF at +7.1 ps in its log. Its routed ECO, views and sign-off had not ended when this was
-written. Release 1.1 is therefore not made, its views are not committed, and the figures of the
+the scan flops that the repair may not swap, and after the routed ECO its setup at SS was +5.2 ps and
+its hold at FF +7.1 ps in both modes, all three within the +5 ps that release 1.1 is to hold. Its
+views and sign-off had not ended when this was written. Release 1.1 is therefore not made, its views are not committed, and the figures of the
 table above remain those of release 1.0.
 
 Release 1.0 stays buildable: `git checkout 112500e` and `make signoff` from an empty build folder
