@@ -86,9 +86,29 @@ Without the clock trim the core_clk skew of run 23 would have been 60.6 ps at SS
 hold, and hold at FF, +7.1 ps in both modes, is 2.1 ps above it. The stage took 36.0 GB at its
 peak (run 21: 24.0 GB), so no other large session may run beside it.
 
-3. Open
+3. Clock check
+==============
+
+The project's clock check ran on run 23's final database beside the sign-off (``make
+check-clocks`` with the final database, its reports outside the build folder):
+
+.. table:: Clock check of run 23 at SS, routed and extracted
+
+   ======================  ==========  ==========  ==========
+   Domain                  Min (ps)    Max (ps)    Skew (ps)
+   ======================  ==========  ==========  ==========
+   core_clk, func          244.4       293.5       49.1
+   scan_clk, shift         241.9       292.6       50.7
+   lane_clk0 to lane_clk2  118.1       131.5       5.4 at most
+   ======================  ==========  ==========  ==========
+
+Every domain met its limits and the plan's figures in both modes at SS and FF, core_clk within the
+300 ps of insertion and 60 ps of skew that release 1.1 is to hold. The same check on run 21's final
+database read core_clk 237.3 to 297.3 ps (60.1 ps), the miss that the clock trim removes.
+
+4. Open
 =======
 
-When this record was written fill and GDS were running, and the views and the sign-off had not
-started. The clock check on the final database, the power figure and the sign-off's verdict are
-still to be read, and release 1.1 is not made.
+When this record was written the sign-off inside ``make signoff`` was running. Its power figure
+and verdict, and the project's other own checks on the final database, are still to be read, and
+release 1.1 is not made.
