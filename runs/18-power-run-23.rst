@@ -106,9 +106,29 @@ Every domain met its limits and the plan's figures in both modes at SS and FF, c
 300 ps of insertion and 60 ps of skew that release 1.1 is to hold. The same check on run 21's final
 database read core_clk 237.3 to 297.3 ps (60.1 ps), the miss that the clock trim removes.
 
-4. Open
+4. Sign-off, as far as it was read
+==================================
+
+The sign-off inside ``make signoff`` had not ended when this record was written; its log then held
+these lines. Every check listed passed but two: rebuilt, which compares with release 1.0's committed
+views, as in run 20, and clocks, with one item each in func and shift::
+
+   fail slew/func/TT: 60.163 ps (at most 60), u_capture.ram_write_data1[2]/CLK; 1 of 13835 pins over
+   fail slew/shift/TT: 60.163 ps (at most 60), u_capture.ram_write_data1[2]/CLK; 1 of 13835 pins over
+
+The pin lies below one of the capture gate's leaves that the clock trim made RVT, so the trim, which
+judges skew and data slack but not the slew at the clock pins, caused this miss of the
+specification's clock slew limit (60 ps at the typical corner). Passed at that time: lock, size,
+structure, design, bench, placement, coverage, grid, crossings, mutants, equiv, lvs, macros, gatesim,
+parasitics, electrical, slack, corners, drc, power, ir, exceptions, constrained, sdc and rtl; frozen
+and antenna were not applicable. The sign-off's power figure was not read. The sum of total_w over
+its power/instances.tsv is 70.96 mW, before the specification's macro figures (20 mW in release
+1.0's breakdown), which puts the figure near 91 mW; this sum is not the sign-off's figure.
+
+5. Open
 =======
 
-When this record was written the sign-off inside ``make signoff`` was running. Its power figure
-and verdict, and the project's other own checks on the final database, are still to be read, and
-release 1.1 is not made.
+Release 1.1 is not made. The clock trim must also hold the clock slew at its buffers' sinks within
+the limit at the typical corner, with a margin, before run 23's database can be signed off; the
+routed ECO is then run again on run 23's routed database. The sign-off's remaining checks, its power
+figure and the project's own checks after it were not read.
