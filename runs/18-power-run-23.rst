@@ -116,9 +116,12 @@ views, as in run 20, and clocks, with one item each in func and shift::
    fail slew/func/TT: 60.163 ps (at most 60), u_capture.ram_write_data1[2]/CLK; 1 of 13835 pins over
    fail slew/shift/TT: 60.163 ps (at most 60), u_capture.ram_write_data1[2]/CLK; 1 of 13835 pins over
 
-The pin lies below one of the capture gate's leaves that the clock trim made RVT, so the trim, which
-judges skew and data slack but not the slew at the clock pins, caused this miss of the
-specification's clock slew limit (60 ps at the typical corner). Passed at that time: lock, size,
+The pin lies below clkbuf_4_2__f_u_capture.gated_clk, a BUFx16f LVT leaf of the capture gate that
+the clock trim did not swap, at the end of 19.6 ps of wire (read at TT on run 23's routed ECO
+database in a session of its own, where its slew at SS was 62.6 ps). The trim made nine of that
+gate's other leaves RVT, among them the sibling clkbuf_4_4; whether that moved this pin's slew, and
+whether run 21 had the same slew (its sign-off never reached the check), was not read. The trim
+judges skew and data slack, not the slew at the clock pins. Passed at that time: lock, size,
 structure, design, bench, placement, coverage, grid, crossings, mutants, equiv, lvs, macros, gatesim,
 parasitics, electrical, slack, corners, drc, power, ir, exceptions, constrained, sdc and rtl; frozen
 and antenna were not applicable. The sign-off's power figure was not read. The sum of total_w over
@@ -128,7 +131,9 @@ its power/instances.tsv is 70.96 mW, before the specification's macro figures (2
 5. Open
 =======
 
-Release 1.1 is not made. The clock trim must also hold the clock slew at its buffers' sinks within
-the limit at the typical corner, with a margin, before run 23's database can be signed off; the
-routed ECO is then run again on run 23's routed database. The sign-off's remaining checks, its power
+Release 1.1 is not made. The clock slew at u_capture.ram_write_data1[2]/CLK must come within the
+specification's 60 ps at TT before run 23's database can be signed off, and the clock trim should
+hold the slew at its buffers' sinks within that limit with a margin (the timer's slew_max property
+of a pin serves, as that session showed); the routed ECO is then run again on run 23's routed
+database. The sign-off's remaining checks, its power
 figure and the project's own checks after it were not read.
