@@ -124,7 +124,8 @@ whether run 21 had the same slew (its sign-off never reached the check), was not
 judges skew and data slack, not the slew at the clock pins. Passed at that time: lock, size,
 structure, design, bench, placement, coverage, grid, crossings, mutants, equiv, lvs, macros, gatesim,
 parasitics, electrical, slack, corners, drc, power, ir, exceptions, constrained, sdc and rtl; frozen
-and antenna were not applicable. The sign-off's power figure was not read. The sum of total_w over
+and antenna were not applicable. Later in the same log the goals check passed, 3 of 3 items, among them power_mw at most 91.8 mW;
+the figure itself was not read, since report.json was not yet written. The sum of total_w over
 its power/instances.tsv is 70.96 mW, before the specification's macro figures (20 mW in release
 1.0's breakdown), which puts the figure near 91 mW; this sum is not the sign-off's figure.
 

@@ -104,7 +104,8 @@ the scan flops that the repair may not swap, and after the routed ECO its setup 
 its hold at FF +7.1 ps in both modes, all three within the +5 ps that release 1.1 is to hold, and
 the clock check read core_clk 244.4 to 293.5 ps at SS. Its sign-off, read before it ended, failed
 the clock slew limit at one pin (60.163 ps against 60 ps at TT), below a capture gate leaf that the
-clock trim had not swapped; its power figure was not read. Release 1.1 is therefore not made, its views are not committed, and the figures of the
+clock trim had not swapped, and its goals check passed (power_mw within 91.8 mW, the figure not
+read). Release 1.1 is therefore not made, its views are not committed, and the figures of the
 table above remain those of release 1.0.
 
 Release 1.0 stays buildable: `git checkout 112500e` and `make signoff` from an empty build folder
