@@ -21,6 +21,10 @@ LOCK_WINDOW = 256
 MAX_SHIFT = 15
 EXTRA_BITS = 8
 
+# Updates in the STALE_CYCLES edges after a tap load would apply steps of
+# symbols that met the previous set, so they are dropped.
+STALE_CYCLES = 13
+
 # History centering: the running mean of every history value has
 # MEAN_SHIFT fraction bits and a time constant of 2^(MEAN_SHIFT - 1)
 # valid cycles. The stored value is the history value less the mean, plus
@@ -68,7 +72,7 @@ RESET_REGISTERS = [
     'read_pointer', 'arrive_valid', 'write_enable', 'read_enable', 'read_valid', 'history',
     'mean', 'offset', 'gradient_products_valid', 'gradient_sum_valid', 'scaled_valid',
     'gradient_valid',
-    'accumulator', 'taps', 'carrier_error', 'carrier_trim',
+    'accumulator', 'stale_count', 'taps', 'carrier_error', 'carrier_trim',
 ]
 
 
@@ -274,6 +278,7 @@ class LoopModel:
         self.step = [0] * PARAMETERS
         self.gradient_valid = 0
         self.accumulator = [0] * TAPS
+        self.stale_count = 0
         self.taps = [0] * TAPS
 
     # --------------------------------------------------------------
@@ -514,11 +519,15 @@ class LoopModel:
         accumulator = list(self.accumulator)
         if int(inputs['tap_load']):
             accumulator = [value << EXTRA_BITS for value in unpack_taps(inputs['tap_load_value'])]
-        elif self.adapt and self.gradient_valid:
+        elif self.adapt and self.gradient_valid and self.stale_count == 0:
             for t in range(TAPS):
                 parameter, sign = TAP_PARAMETER[t]
                 accumulator[t] = saturate(self.accumulator[t] + sign * self.step[parameter], 16 + EXTRA_BITS)
         nxt['accumulator'] = accumulator
+        if int(inputs['tap_load']):
+            nxt['stale_count'] = STALE_CYCLES
+        else:
+            nxt['stale_count'] = max(self.stale_count - 1, 0)
         nxt['taps'] = [value >> EXTRA_BITS for value in self.accumulator]
         nxt['slot_taps'] = list(self.taps)
 

@@ -75,7 +75,7 @@ def normalize(sums, carrier=CARRIER_LEVEL):
     trace = {"v": (v0, v1, v2, v3), "magnitude": magnitude, "difference": difference}
 
     # Carrier condition
-    carrier_ok = (2 * v1 >= magnitude and difference > 0 and magnitude >= 4 * difference
+    carrier_ok = (2 * v1 >= magnitude and magnitude >= 4 * difference
                   and magnitude >= MINIMUM_CARRIER)
     if not carrier_ok:
         return False, None, trace

@@ -286,6 +286,25 @@ module kkrx_lms (
     logic signed [24:0] updated     [12];
     logic signed [23:0] limited     [12];
 
+    // The steps that reach the update in the 13 cycles after a load belong to
+    // symbols that met the previous set, because the new set is in use in
+    // u_mimo two cycles after the load and a symbol's step arrives 11 cycles
+    // after it. Those steps are dropped, so that a seed is never spoiled by
+    // the gradients of the set that it replaces.
+    localparam int STALE_CYCLES = 13;
+
+    logic [3:0] stale_count;
+
+    always_ff @(posedge core_clk) begin
+        if (!rst_n) begin
+            stale_count <= '0;
+        end else if (tap_load) begin
+            stale_count <= 4'(STALE_CYCLES);
+        end else if (stale_count != 4'd0) begin
+            stale_count <= stale_count - 4'd1;
+        end
+    end
+
     always_comb begin
         for (int t = 0; t < 12; t++) begin
             if (RISING[t]) begin
@@ -309,7 +328,7 @@ module kkrx_lms (
                 accumulator[t] <= '0;
             end else if (tap_load) begin
                 accumulator[t] <= {tap_load_value[16*t +: 16], {EXTRA_BITS{1'b0}}};
-            end else if (adapt && gradient_valid) begin
+            end else if (adapt && gradient_valid && stale_count == 4'd0) begin
                 accumulator[t] <= limited[t];
             end
         end

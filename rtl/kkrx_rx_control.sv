@@ -23,6 +23,7 @@ module kkrx_rx_control (
     // loop
     input  logic        locked,
     input  logic        lock_lost,
+    input  logic        lock_checked,
     output logic        err_mode,
     output logic        adapt_enable,
     output logic [4:0]  step_shift,
@@ -32,6 +33,7 @@ module kkrx_rx_control (
     input  logic [1:0]  slot_valid,
     input  logic        slot_newest,
     input  logic        host_loaded,
+    input  logic        tap_load,
     output logic        rollback_request,
     output logic        save_request,
 
@@ -81,6 +83,10 @@ module kkrx_rx_control (
     logic        timeout_next;
     logic [4:0]  step_sum;
     logic        lock_next;
+    logic        trial;
+    logic        trial_next;
+    logic        trial_loaded;
+    logic        trial_failed;
 
     // ------------------------------------------------------------------
     // Conditions
@@ -91,6 +97,13 @@ module kkrx_rx_control (
     assign rollback_possible = rollback_enable & slot_valid[slot_newest];
     assign settled = (settle_count == 2'd0);
     assign unit_tick = (cycle_count == 6'd63);
+
+    // A set that is not a fresh seed, from a rollback or a host load, is tried for the first lock
+    // window after its load with the adaptation off. The folded-modulus error cannot pull a set
+    // that has gone stale back to the right Y solution, and can settle on a collapsed Y that the
+    // lock detector accepts, so a set that does not lock as it stands is replaced by a new seed.
+    // With CONTROL.ADAPT at 0 the set stays as loaded anyway, and ACQUIRE ends as for a seed.
+    assign trial_failed = trial & trial_loaded & lock_checked & ~locked;
 
     // The limit compares are registered, for both the held and the incremented count, and the
     // right one is picked by what the counter did on that edge. A limit therefore acts in the same
@@ -145,6 +158,8 @@ module kkrx_rx_control (
                         timeout_next = 1'b1;
                     end else if (settled && locked && !host_loaded) begin
                         state_next = LOCK;
+                    end else if (trial_failed && !host_loaded) begin
+                        state_next = ESTIMATE;
                     end
                 end
 
@@ -175,6 +190,17 @@ module kkrx_rx_control (
 
     assign state_change = (state_next != state) | restart_any | host_loaded;
 
+    always_comb begin
+        if (state_next != ACQUIRE)
+            trial_next = 1'b0;
+        else if (rollback_next || host_loaded)
+            trial_next = adapt;
+        else if (state != ACQUIRE)
+            trial_next = 1'b0;
+        else
+            trial_next = trial;
+    end
+
     // ------------------------------------------------------------------
     // State and entry bookkeeping
     // ------------------------------------------------------------------
@@ -187,8 +213,16 @@ module kkrx_rx_control (
             state <= ALIGN;
             settle_count <= 2'd3;
             align_pending <= 1'b1;
+            trial <= 1'b0;
+            trial_loaded <= 1'b0;
         end else begin
             state <= state_next;
+            trial <= trial_next;
+
+            if (!trial_next)
+                trial_loaded <= 1'b0;
+            else if (tap_load)
+                trial_loaded <= 1'b1;
 
             if (state_change || align_start_next || estimate_start_next)
                 settle_count <= 2'd3;
@@ -271,7 +305,7 @@ module kkrx_rx_control (
             save_request <= save_next;
             timeout_event <= timeout_next;
             err_mode <= lock_next;
-            adapt_enable <= adapt & ((state_next == ACQUIRE) | lock_next);
+            adapt_enable <= adapt & (((state_next == ACQUIRE) & ~trial_next) | lock_next);
             symbols_enable <= lock_next;
             if (lock_next)
                 step_shift <= step_sum;

@@ -103,6 +103,7 @@ module kkrx_slice #(
     logic [31:0]    error;
     logic           lock;
     logic           lock_lost;
+    logic           lock_checked;
     logic [191:0]   taps;
     logic           tap_load;
     logic [191:0]   tap_load_value;
@@ -375,7 +376,8 @@ module kkrx_slice #(
         .error_valid   (error_valid),
         .error         (error),
         .lock          (lock),
-        .lock_lost     (lock_lost)
+        .lock_lost     (lock_lost),
+        .lock_checked  (lock_checked)
     );
 
     kkrx_lms u_lms (
@@ -515,6 +517,7 @@ module kkrx_slice #(
         .seed_load        (seed_load),
         .locked           (lock),
         .lock_lost        (lock_lost),
+        .lock_checked     (lock_checked),
         .err_mode         (err_mode),
         .adapt_enable     (adapt_enable),
         .step_shift       (step_shift),
@@ -522,6 +525,7 @@ module kkrx_slice #(
         .slot_valid       (slot_valid),
         .slot_newest      (slot_newest),
         .host_loaded      (host_loaded),
+        .tap_load         (tap_load),
         .rollback_request (rollback_request),
         .save_request     (save_request),
         .rollback_enable  (rollback_enable),

@@ -15,7 +15,8 @@ module kkrx_slicer (
     output logic        error_valid,
     output logic [31:0] error,
     output logic        lock,
-    output logic        lock_lost
+    output logic        lock_lost,
+    output logic        lock_checked
 );
 
     localparam int WINDOW_CYCLES = 256;
@@ -206,8 +207,10 @@ module kkrx_slicer (
         if (!rst_n) begin
             lock <= 1'b0;
             lock_lost <= 1'b0;
+            lock_checked <= 1'b0;
         end else begin
             lock_lost <= 1'b0;
+            lock_checked <= window_done & ~tap_load;
             if (tap_load) begin
                 lock <= 1'b0;
             end else if (window_done) begin

@@ -183,7 +183,6 @@ module kkrx_stokes_normalize #(
     // The carrier condition needs 3/4 of the carrier power on lane 0, a carrier
     // to signal estimate of 8 (9 dB) or more and a minimum carrier power.
     assign condition = ($signed({v1[15], v1, 1'b0}) >= $signed({2'd0, magnitude}))
-                       & (difference > 18'sd0)
                        & ($signed({2'd0, magnitude}) >= (difference <<< 2))
                        & (magnitude >= MINIMUM_CARRIER);
 

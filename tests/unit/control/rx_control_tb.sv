@@ -29,6 +29,9 @@ module rx_control_tb;
     logic        seed_valid = 1'b0;
     logic        locked = 1'b0;
     logic        lock_lost = 1'b0;
+    logic        lock_checked = 1'b0;
+    logic        tap_load = 1'b0;
+    logic        adapt = 1'b1;
     logic [1:0]  slot_valid = 2'b00;
     logic        slot_newest = 1'b0;
     logic        host_loaded = 1'b0;
@@ -65,6 +68,7 @@ module rx_control_tb;
         .seed_load        (seed_load),
         .locked           (locked),
         .lock_lost        (lock_lost),
+        .lock_checked     (lock_checked),
         .err_mode         (err_mode),
         .adapt_enable     (adapt_enable),
         .step_shift       (step_shift),
@@ -72,11 +76,12 @@ module rx_control_tb;
         .slot_valid       (slot_valid),
         .slot_newest      (slot_newest),
         .host_loaded      (host_loaded),
+        .tap_load         (tap_load),
         .rollback_request (rollback_request),
         .save_request     (save_request),
         .rollback_enable  (rollback_enable),
         .restart_request  (restart_request),
-        .adapt            (1'b1),
+        .adapt            (adapt),
         .step_acquire     (4'd7),
         .step_lock        (4'd2),
         .acquire_timeout  (acquire_timeout),
@@ -229,6 +234,7 @@ module rx_control_tb;
         // rolled-back set that never locks times out
         wait_state(ESTIMATE, 140, "rollback that fails times out");
 
+
         // the newest slot invalid means no rollback
         slot_valid = 2'b01;
         slot_newest = 1'b1;
@@ -279,6 +285,79 @@ module rx_control_tb;
         pulse(misalign);
         step();
         check(state == ALIGN, "misalign returns to ALIGN");
+
+        // rolled-back set tried for one window without adaptation
+        acquire_timeout = 16'd100;
+        reach_lock();
+        rollbacks = 0;
+        timeouts = 0;
+        repeat (4) step();
+        slot_valid = 2'b10;
+        slot_newest = 1'b1;
+        locked = 1'b0;
+        pulse(lock_lost);
+        step();
+        check(state == ACQUIRE && rollbacks == 1 && !adapt_enable, "rollback starts ACQUIRE without adaptation");
+        pulse(lock_checked);
+        repeat (4) step();
+        check(state == ACQUIRE, "window before the rollback's load ignored");
+        pulse(tap_load);
+        repeat (20) step();
+        check(state == ACQUIRE && !adapt_enable, "no adaptation while the rolled-back set is tried");
+        pulse(lock_checked);
+        step();
+        check(state == ESTIMATE && timeouts == 0, "rolled-back set without lock replaced by a seed");
+
+        // rolled-back set that locks in its first window
+        locked = 1'b1;
+        repeat (4) step();
+        pulse(seed_valid);
+        wait_state(LOCK, 8, "LOCK before a fitting rollback");
+        repeat (4) step();
+        locked = 1'b0;
+        pulse(lock_lost);
+        step();
+        check(state == ACQUIRE && rollbacks == 2, "second rollback");
+        pulse(tap_load);
+        repeat (20) step();
+        locked = 1'b1;
+        pulse(lock_checked);
+        step();
+        check(state == LOCK && adapt_enable, "rolled-back set that locks as it stands enters LOCK");
+
+        // host load with the adaptation on is tried the same way
+        repeat (4) step();
+        host_loaded = 1'b1;
+        tap_load = 1'b1;
+        step();
+        host_loaded = 1'b0;
+        tap_load = 1'b0;
+        locked = 1'b0;
+        repeat (4) step();
+        check(state == ACQUIRE && !adapt_enable, "TAP_LOAD starts ACQUIRE without adaptation");
+        pulse(lock_checked);
+        step();
+        check(state == ESTIMATE, "host-loaded set without lock replaced by a seed");
+
+        // with the adaptation off, a rolled-back set waits for lock or the timeout
+        adapt = 1'b0;
+        acquire_timeout = 16'd2;
+        locked = 1'b1;
+        repeat (4) step();
+        pulse(seed_valid);
+        wait_state(LOCK, 8, "LOCK with the adaptation off");
+        repeat (4) step();
+        locked = 1'b0;
+        pulse(lock_lost);
+        step();
+        check(state == ACQUIRE && rollbacks == 3, "rollback with the adaptation off");
+        pulse(tap_load);
+        repeat (20) step();
+        pulse(lock_checked);
+        step();
+        check(state == ACQUIRE, "window without lock kept with the adaptation off");
+        wait_state(ESTIMATE, 140, "rollback with the adaptation off times out");
+        check(timeouts == 1, "timeout event with the adaptation off");
 
         $display("%0d passed, %0d failed", passed, failed);
         $finish;
