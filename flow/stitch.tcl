@@ -125,19 +125,94 @@ proc settle_run {run} {
     return [linsert [lreplace $run $index $index] end $item]
 }
 
-set moves 0
-set settled {}
-foreach chain $chains {
-    set fixed {}
+# A band edge can leave a run of first stages alone between runs of another tree. Such a run
+# joins the start of the nearest other run of its tree in the same chain, where a first stage
+# feeds a flop of its own clock.
+proc first_stages_only {run} {
+    foreach item $run {
+        if {![string match *stage1* [[lindex $item 1] getName]]} { return 0 }
+    }
+    return 1
+}
+
+proc chain_runs {chain} {
+    set runs {}
     set run [lrange $chain 0 0]
     foreach item [lrange $chain 1 end] {
         if {[lindex $item 0] ne [lindex $run 0 0]} {
-            lappend fixed {*}[settle_run $run]
+            lappend runs $run
             set run {}
         }
         lappend run $item
     }
-    lappend settled [concat $fixed [settle_run $run]]
+    lappend runs $run
+    return $runs
+}
+
+# Where a chain holds no other run of that tree, the run's first flop changes places with a flop of
+# its tree that is no first stage, from a run of another chain that keeps one more.
+set moves 0
+for {set index 0} {$index < [llength $chains]} {incr index} {
+    set runs [chain_runs [lindex $chains $index]]
+    foreach run $runs {
+        if {![first_stages_only $run]} continue
+        set root [lindex $run 0 0]
+        set partner 0
+        foreach other $runs {
+            if {[lindex $other 0 0] eq $root && ![first_stages_only $other]} { set partner 1 }
+        }
+        if {$partner} continue
+        set swapped 0
+        for {set other 0} {$other < [llength $chains] && !$swapped} {incr other} {
+            if {$other == $index} continue
+            foreach candidate [chain_runs [lindex $chains $other]] {
+                if {[lindex $candidate 0 0] ne $root} continue
+                set plain [lsearch -all -inline -not [lmap item $candidate {
+                    expr {[string match *stage1* [[lindex $item 1] getName]] ? "" : $item}
+                }] {}]
+                if {[llength $plain] < 2} continue
+                set lone [lindex $run 0]
+                set given [lindex $plain 0]
+                set here [lsearch -exact [lindex $chains $index] $lone]
+                set there [lsearch -exact [lindex $chains $other] $given]
+                lset chains $index $here $given
+                lset chains $other $there $lone
+                puts "stitch: [[lindex $lone 1] getName] changed chains with [[lindex $given 1] getName]"
+                incr moves
+                set swapped 1
+                break
+            }
+        }
+    }
+}
+
+set settled {}
+foreach chain $chains {
+    set runs [chain_runs $chain]
+    for {set index 0} {$index < [llength $runs]} {incr index} {
+        set run [lindex $runs $index]
+        if {![first_stages_only $run]} continue
+        set target -1
+        for {set distance 1} {$distance < [llength $runs] && $target < 0} {incr distance} {
+            foreach other [list [expr {$index - $distance}] [expr {$index + $distance}]] {
+                if {$other < 0 || $other >= [llength $runs] || $target >= 0} continue
+                set candidate [lindex $runs $other]
+                if {[lindex $candidate 0 0] eq [lindex $run 0 0] && ![first_stages_only $candidate]} {
+                    set target $other
+                }
+            }
+        }
+        if {$target < 0} continue
+        puts "stitch: [llength $run] first stages on [lindex $run 0 0] joined a run of their tree"
+        incr moves [llength $run]
+        lset runs $target [concat $run [lindex $runs $target]]
+        lset runs $index {}
+    }
+    set fixed {}
+    foreach run $runs {
+        if {[llength $run]} { lappend fixed {*}[settle_run $run] }
+    }
+    lappend settled $fixed
 }
 set chains $settled
 puts "stitch: $moves flops moved behind synchronizer first stages"
