@@ -122,6 +122,12 @@ an estimate that straddles a channel change, an ACQUIRE that runs to ACQUIRE_TIM
 521 cycles of a fault (loop specification, section 4.2), and the limit adds the output pipeline with a
 wide margin.
 
+Two cases hold the receiver to the shorter ways that the interface specification states. From the start
+of ESTIMATE the first LOCK takes one estimate and one ACQUIRE, which is 13,302 cycles, and the limit
+adds a wide margin. After a channel change in LOCK the relock takes the loss of lock (at most 2,000
+cycles), ACQUIRE up to ACQUIRE_TIMEOUT at its reset value, one estimate with its overhead of 32 cycles
+and one ACQUIRE, 31,718 cycles in all.
+
 .. table:: Time limits of the testbench
 
    =========================  ===============  ======================================================
@@ -130,6 +136,8 @@ wide margin.
    lock                       40,000           every lock and relock, with correct symbols
    loss of lock               2,000            sym_valid falls after a fault or a TAP_LOAD
    locked window              2,000            at the end of every run, for the X error rate
+   first lock                 20,000           from the start of ESTIMATE, first locks of test=pdl
+   relock after a step        31,718           from the channel change, channel step of test=outage
    watchdog                   250,000          every run
    =========================  ===============  ======================================================
 
@@ -143,9 +151,12 @@ The channel vectors are written by the reference model (model/make_vectors.py) i
 are read with $readmemh. Every channel carries the same transmitted symbols, so a run can change the
 channel at a frame boundary and keep its symbol count. Each file holds 4096 lane words and is cyclic,
 so the lane drivers replay it in a loop. The marker is set by the lane driver on every word whose
-stream index is a multiple of 64.
+stream index is a multiple of 64. A run can also reset every domain when lane 0 reaches a chosen word
+of the vectors, so that a case whose outcome depends on the data starts on known data.
 
-The channels used by the runs are listed below.
+The channels used by the runs are listed below. Three of them are given as a Jones matrix on the
+transmitted fields (Ex, Ey), with R(t, d) = [[cos t, -sin t e^(-jd)], [sin t e^(jd), cos t]], which
+turns the carrier by t, and P = diag(1, 10^(-3/20)), which is 3 dB of polarization-dependent loss.
 
 .. table:: Channels
 
@@ -157,6 +168,9 @@ The channels used by the runs are listed below.
    yturn       the nominal channel with Y turned by a quarter at the transmitter
    pdl         the nominal channel with 3 dB of polarization-dependent loss
    nocarrier   carrier angle 1.05 rad, beyond the carrier condition
+   pdlturned   R(-6 deg, 141 deg) P R(7 deg, 354 deg)
+   tilted      R(5 deg, 0.2 rad)
+   stepped     R(16 deg, 147 deg) diag(1, e^(-j45 deg))
    synthetic   lane 0 at 160 codes in every sample, lanes 1 and 2 random, generated
    carrier     lane 0 at 160 codes in every sample, lanes 1 and 2 at zero, generated
    constant    every sample of a lane at one value that the run sets, generated
@@ -195,8 +209,9 @@ range of stream indices with the markers kept, so that lock is lost without a mi
 
 The runs are listed below, with the findings of the design review that each one covers. Each run is
 named by its plusargs, and the signoff command adds +period_ns=0.8. The signoff command accepts at
-most twelve runs, so the core reset cases of S5 belong to the core reset run and the deskew case of S6
-to the lane-pair run.
+most twelve runs, so the core reset cases of S5 belong to the core reset run, the deskew case of S6 to
+the lane-pair run, the first locks and the bare carrier to the PDL run, and the channel step to the
+outage run. The first locks, the bare carrier and the channel step follow the last check of their run.
 
 .. table:: Runs
 
@@ -286,7 +301,18 @@ to the lane-pair run.
                            and -a on taps 0, 7 and 11 and zero elsewhere
    test=pdl                lock under PDL, then a rotation beyond the carrier condition    R12
                            giving ESTIMATE with CARRIER_OK 0 and no lock for 2,000
-                           cycles, and a relock when the rotation returns
+                           cycles, and a relock when the rotation returns. Then two first
+                           locks on the pdlturned channel, each after a reset of every
+                           domain at vector word 3264, the second with ACQUIRE_TIMEOUT
+                           written to 0 in the first packet. Each LOCK has correct
+                           symbols within 20,000 cycles of the start of ESTIMATE, after
+                           one estimate and one ACQUIRE and with no TIMEOUT. Then a
+                           reset of every domain with lanes 0, 1 and 2 at 155, 24 and
+                           -14 codes in every sample, a 160-code carrier turned by 10
+                           degrees with no data. The first estimate ends in SEED after
+                           9,120 cycles (Y phase sum too small) and up to 32 more, with
+                           CARRIER_OK 1 and CARRIER_LEVEL 506. Then the nominal channel,
+                           RESTART and a lock with correct symbols
    test=yturn              lock on the quarter-turn channel with YTURN set by the          S1, R12
                            testbench, then each further YTURN value turning Y by one
                            quarter. With both slots valid and ROLLBACK 0, a rotation
@@ -298,7 +324,14 @@ to the lane-pair run.
                            both slots valid and the taps frozen an outage after which the
                            channel has changed gives ROLLBACK_DONE, then TIMEOUT 32 units
                            of 64 cycles after the loss of lock, and a relock with correct
-                           symbols. EVENTS bits are then cleared one at a time
+                           symbols. EVENTS bits are then cleared one at a time. Then a
+                           reset of every domain at vector word 768, LOCK on the tilted
+                           channel, a valid slot, and a step to the stepped channel
+                           8,000 cycles into LOCK. Loss of lock with LOCK_LOST and
+                           ROLLBACK_DONE, then LOCK with correct symbols within 31,718
+                           cycles of the step, after at most one estimate and two
+                           ACQUIRE periods. Every symbol of every LOCK after the step is
+                           checked, and LOCK holds for 2,000 cycles
    test=rollback           two tap sets that differ in every tap store word take turns,    R8
                            saves are aimed at the loss of lock, and after each rollback
                            the taps equal one complete set and the newest valid slot,
@@ -346,6 +379,12 @@ exactly. SAVE_INTERVAL is held at its reset value while a set is loaded and the 
 and a write of SAVE_INTERVAL 1 a few cycles before the expected loss of lock starts a save. The first
 attempt measures the loss, and the later ones move the write one cycle at a time until three saves
 have been dropped.
+
+The first locks and the channel step begin with a reset of every domain, which falls when lane 0
+reaches word 3264 or 768 of the vectors. The lanes keep the skews of their run. Whether an ACQUIRE
+locks in time, and on which solution, depends on the symbols around the seed or the rollback, and from
+these words the RTL of commit 8264706 fails both cases (section 4.1). Both first locks start on the same
+data. The bare carrier needs no vector file, because the constant channel gives it.
 
 The workload run prints the throughput figure as below, which the signoff command reads as
 bench_symbols_per_cycle. Its limit is 2.0.
@@ -431,11 +470,72 @@ and test-mode runs pass on the same copy, because their lanes need no more than 
 
    ERROR  cycle 40023  lane pair: no lock with correct symbols within 40000 cycles
 
+The first locks, the channel step and the bare carrier were added later, appended to the PDL and
+outage runs. The twelve runs were then made with Verilator alone, built with the command line of
+checks/occupancy.sh, on the RTL of commit 8264706 and on the RTL of commit a272f25, which later commits
+have not changed. On commit 8264706 the PDL and outage runs fail in their appended cases, and the other
+ten runs pass. On commit a272f25 all twelve runs pass, with the results below. Up to the appended cases
+the PDL and outage runs print the same lines as before on both revisions, and the other ten runs print
+exactly the same log as before. No run had a Y symbol error.
+
+.. table:: Runs on the RTL of commit a272f25
+
+   ==============  ======  =======  ========  ========  =======
+   Run             Result  Cycles   Symbols   X rate    CPU (s)
+   ==============  ======  =======  ========  ========  =======
+   test=workload   pass     16,094    12,208  1.0e-2    0.32
+   test=occupancy  pass     63,718    10,922  1.3e-2    1.15
+   test=corereset  pass     23,279     5,882  0.9e-2    0.46
+   test=lanereset  pass     45,764    12,946  1.5e-2    0.83
+   test=lanepair   pass     23,687     5,316  1.0e-2    0.40
+   test=testmode   pass     30,070    20,658  1.3e-2    0.35
+   test=config     pass     11,669     3,360  0.6e-2    0.25
+   test=capture    pass     54,824    21,440  1.3e-2    0.87
+   test=pdl        pass     86,767    26,820  1.1e-2    1.57
+   test=yturn      pass     59,977     7,826  0.9e-2    0.71
+   test=outage     pass     68,000    30,828  0.9e-2    1.23
+   test=rollback   pass     26,823    17,530  1.2e-2    0.42
+   ==============  ======  =======  ========  ========  =======
+
+The signoff command (``--only design,bench``) then passed on the testbench as it stands, with 12 runs
+against the limit of 12, 19 of 19 bench items and 8.2 s of simulation. The outcomes of the appended
+cases on the two revisions are listed below.
+
+.. table:: Appended cases on two revisions of the RTL
+
+   ==================  ===================================================  ===================================================
+   Case                Commit 8264706                                       Commit a272f25
+   ==================  ===================================================  ===================================================
+   first lock          fail. TIMEOUT, a second estimate and LOCK 36,543     pass. LOCK 10,854 cycles after ESTIMATE began,
+                       cycles after ESTIMATE began                          one estimate
+   first lock with     fail. No lock in 40,000 cycles, STATUS 0x0000_00F3   pass. LOCK 10,853 cycles after ESTIMATE began,
+   ACQUIRE_TIMEOUT 0                                                        one estimate
+   bare carrier        fail. No seed in 18,235 cycles, CARRIER_OK 0 and     pass. SEED 9,128 to 9,142 cycles after ESTIMATE
+                       CARRIER_LEVEL 0                                      began
+   channel step        fail. LOCK 11,465 cycles after the step with Y       pass. Lock lost 193 cycles after the step, LOCK
+                       matching nothing sent, STATUS 0x0000_06FC            10,276 cycles after it, one estimate, no TIMEOUT
+   ==================  ===================================================  ===================================================
+
+The failing lines on commit 8264706 include the following, the first five from the PDL run and the
+last two from the outage run.
+
+::
+
+   ERROR  cycle 72824  first lock, default ACQUIRE_TIMEOUT: LOCK 36543 cycles after ESTIMATE began, expected within 20000
+   ERROR  cycle 72824  first lock, default ACQUIRE_TIMEOUT: EVENTS 00001000, TIMEOUT set on the way to the first LOCK
+   ERROR  cycle 117045  first lock, ACQUIRE_TIMEOUT 0: no lock with correct symbols within 40000 cycles
+   ERROR  cycle 137504  carrier without data: STATUS 000000e1 after the first estimate, expected ACQUIRE with CARRIER_OK
+   ERROR  cycle 137511  register 007 reads 00000000, expected 000001fa under mask ffffffff
+   ERROR  cycle 67161  first 24 locked symbols match no position of the transmitted Y sequence (first X (-1, -3) Y (1, 1))
+   ERROR  cycle 67176  channel step: LOCK 11465 cycles after the step with symbols that match nothing sent, STATUS 000006fc
+
+The coverage and mutant figures of section 4.2 were not taken again for the appended cases.
+
 4.2 Sign-off checks
 -------------------
 
 The function checks of the signoff command gave the results below, from the same run as the table
-above.
+of commit d7a2478 in section 4.1, before the cases of the PDL and outage runs were appended.
 
 .. table:: Sign-off function checks
 
@@ -582,19 +682,19 @@ when its check fails on every one of its cases.
 
 .. table:: Bad inputs of the own checks
 
-   ==================  ====================================================================
-   Target              Cases
-   ==================  ====================================================================
-   check-clocks-bad    a database that does not exist, and limits of 1 ps on CHECK_ODB
-   check-gray-bad      a database that does not exist, and limits of 1 ps on CHECK_ODB
-   check-latency-bad   logs in tests/cases with a missing figure, an unreadable figure, a
-                       figure of -1 and one of 17 cycles, and a fresh run with a limit of 10
-   check-area-bad      a database that does not exist, and a limit of 1% on CHECK_ODB
-   check-occupancy-bad logs in tests/cases with a buffer line missing, an empty buffer, a
-                       full buffer and an unreadable line
-   check-ports-bad     a netlist in tests/cases whose reset pin reaches an output through
-                       a gate
-   ==================  ====================================================================
+   ===================  ====================================================================
+   Target               Cases
+   ===================  ====================================================================
+   check-clocks-bad     a database that does not exist, and limits of 1 ps on CHECK_ODB
+   check-gray-bad       a database that does not exist, and limits of 1 ps on CHECK_ODB
+   check-latency-bad    logs in tests/cases with a missing figure, an unreadable figure, a
+                        figure of -1 and one of 17 cycles, and a fresh run with a limit of 10
+   check-area-bad       a database that does not exist, and a limit of 1% on CHECK_ODB
+   check-occupancy-bad  logs in tests/cases with a buffer line missing, an empty buffer, a
+                        full buffer and an unreadable line
+   check-ports-bad      a netlist in tests/cases whose reset pin reaches an output through
+                        a gate
+   ===================  ====================================================================
 
 The floorplan check and the LEF pin check have bad cases of their own (make
 check-floorplan-bad, a macro half an M4 pitch off its tracks, and make check-lef-pins-bad, a LEF

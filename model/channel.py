@@ -84,6 +84,14 @@ def jones(angle, retardance):
                      [sine * phase, cosine * np.conj(phase)]])
 
 
+def rotator(turn, phase):
+    """R(t, d): turns the carrier by t, with the phase d on the cross terms."""
+    cosine = np.cos(turn)
+    sine = np.sin(turn)
+    return np.array([[cosine, -sine * np.exp(-1j * phase)],
+                     [sine * np.exp(1j * phase), cosine]])
+
+
 def pdl_matrix(pdl_db, axis_angle):
     """Loss of pdl_db on one axis of a frame turned by axis_angle."""
     frame = jones(axis_angle, 0.0)
@@ -106,6 +114,12 @@ def apply_fiber(field_x, field_y, angle, retardance, pdl_db=0.0, pdl_axis=0.3):
         out_x, out_y = (loss[0, 0] * out_x + loss[0, 1] * out_y,
                         loss[1, 0] * out_x + loss[1, 1] * out_y)
     return out_x, out_y
+
+
+def apply_matrix(field_x, field_y, matrix):
+    """Any constant Jones matrix on (Ex, Ey)."""
+    return (matrix[0, 0] * field_x + matrix[0, 1] * field_y,
+            matrix[1, 0] * field_x + matrix[1, 1] * field_y)
 
 
 def add_noise(field_x, field_y, snr_db, generator):
@@ -156,12 +170,23 @@ CHANNELS = {
     "noisy":   (0.35, 1.1, 0.0, False, 30.0),
 }
 
+DEGREE = np.pi / 180
+PDL_3DB = np.diag([1.0, 10 ** (-3 / 20)])
+
+# Channels given as a Jones matrix on the transmitted fields
+MATRICES = {
+    "pdlturned": rotator(-6 * DEGREE, 141 * DEGREE) @ PDL_3DB @ rotator(7 * DEGREE, 354 * DEGREE),
+    "tilted":    rotator(5 * DEGREE, 0.2),
+    "stepped":   rotator(16 * DEGREE, 147 * DEGREE) @ np.diag([1.0, np.exp(-45j * DEGREE)]),
+}
+
 
 def scenario(name, symbol_count, seed=1):
     """Returns (symbols, lane samples, per-sample carrier angle) for a named channel.
 
-    Besides CHANNELS: "fast" (turning retardance, wobbling angle) and
-    "excursion" (the carrier leaves the carrier condition for the middle third).
+    Besides CHANNELS: the matrices of MATRICES, "fast" (turning retardance,
+    wobbling angle) and "excursion" (the carrier leaves the carrier condition
+    for the middle third).
     """
     generator = np.random.default_rng(seed)
     symbols = random_symbols(symbol_count, generator)
@@ -171,7 +196,10 @@ def scenario(name, symbol_count, seed=1):
     pdl_db = 0.0
     snr_db = None
 
-    if name == "fast":
+    matrix = MATRICES.get(name)
+    if matrix is not None:
+        angle = np.full(sample_count, np.arctan2(abs(matrix[1, 0]), abs(matrix[0, 0])))
+    elif name == "fast":
         angle = 0.25 + 0.15 * np.sin(2 * np.pi * FAST_WOBBLE * time)
         retardance = 1.1 + FAST_RATE * time
     elif name == "excursion":
@@ -186,7 +214,10 @@ def scenario(name, symbol_count, seed=1):
         if y_turn:
             field_y = 1j * field_y
 
-    field_x, field_y = apply_fiber(field_x, field_y, angle, retardance, pdl_db)
+    if matrix is not None:
+        field_x, field_y = apply_matrix(field_x, field_y, matrix)
+    else:
+        field_x, field_y = apply_fiber(field_x, field_y, angle, retardance, pdl_db)
     if snr_db is not None:
         field_x, field_y = add_noise(field_x, field_y, snr_db, generator)
     lanes = photocurrents(field_x, field_y)

@@ -29,6 +29,9 @@ FILES = {
     "pdl": "pdl",
     "nocarrier": "beyond",
     "fast": "fast",
+    "pdlturned": "pdlturned",
+    "tilted": "tilted",
+    "stepped": "stepped",
 }
 
 

@@ -301,6 +301,7 @@ module kkrx_slice_tb;
     longint  lock_entries     = 0;
     longint  lock_exits       = 0;
     longint  exit_cycle       = 0;
+    longint  entry_cycle      = 0;
     longint  syncs            = 0;
     longint  symbols_checked  = 0;
     longint  x_errors         = 0;
@@ -348,7 +349,7 @@ module kkrx_slice_tb;
         int       offset;
         bit [2:0] position;
         sent = rotate_y(expected, 4 - y_rotation);
-        if (u_lane0.channel == CHANNEL_PDL)
+        if (u_lane0.channel == CHANNEL_PDL || u_lane0.channel == CHANNEL_PDL_TURNED)
             loss_measured = 1;
         for (int value = 0; value < 4; value++) begin
             offset   = int'(values[value]) - 4 * level_of(sent[2 * value +: 2]);
@@ -694,6 +695,7 @@ module kkrx_slice_tb;
         if (valid) begin
             if (!valid_before) begin
                 lock_entries++;
+                entry_cycle      = cycle;
                 collected_count  = 0;
                 sync_state       = check_symbols ? SYNC_COLLECT : SYNC_OFF;
             end
@@ -1173,10 +1175,10 @@ module kkrx_slice_tb;
         endcase
     endtask
 
-    // Channel switch, two frames ahead
-    task automatic switch_channel(input int channel);
+    // Channel switch, two frames ahead unless a stream index is given
+    task automatic switch_channel(input int channel, input longint at = -1);
         longint index;
-        index = next_frame_index(u_lane0.stream_index);
+        index = at >= 0 ? at : next_frame_index(u_lane0.stream_index);
         u_lane0.next_channel = channel;
         u_lane1.next_channel = channel;
         u_lane2.next_channel = channel;
@@ -1223,7 +1225,7 @@ module kkrx_slice_tb;
     // The resets fall before the first clock edge, so that they act from a random start as well.
     // The first estimate after core reset is timed by polling STATUS. CARRIER_OK holds the
     // outcome of the last estimate, so it is 0 until the first one ends.
-    task automatic time_estimate(input string what);
+    task automatic time_estimate(input string what, input int expected = ESTIMATE_CYCLES);
         logic [31:0] status;
         longint      previous;
         longint      entry;
@@ -1244,7 +1246,7 @@ module kkrx_slice_tb;
             return;
         end
         while (status[2:0] == STATE_ESTIMATE && !status[STATUS_CARRIER_OK]
-               && cycle - entry < longint'(2 * ESTIMATE_CYCLES)) begin
+               && cycle - entry < longint'(2 * expected)) begin
             last_seen = cycle;
             read_status(status);
         end
@@ -1257,9 +1259,9 @@ module kkrx_slice_tb;
             read_status(status);
         if (status[2:0] != STATE_ACQUIRE || !status[STATUS_CARRIER_OK])
             fail($sformatf("%s: STATUS %h after the first estimate, expected ACQUIRE with CARRIER_OK", what, status));
-        if (leave - previous < longint'(ESTIMATE_CYCLES) || last_seen - entry > longint'(ESTIMATE_CYCLES + ESTIMATE_OVERHEAD))
+        if (leave - previous < longint'(expected) || last_seen - entry > longint'(expected + ESTIMATE_OVERHEAD))
             fail($sformatf("%s: first estimate took %0d to %0d cycles, expected %0d and up to %0d more", what,
-                           last_seen - entry, leave - previous, ESTIMATE_CYCLES, ESTIMATE_OVERHEAD));
+                           last_seen - entry, leave - previous, expected, ESTIMATE_OVERHEAD));
         note($sformatf("%s: first estimate took %0d to %0d cycles", what, last_seen - entry, leave - previous));
     endtask
 
@@ -1297,8 +1299,7 @@ module kkrx_slice_tb;
     // lane clock phases, added to the first lane edge at 1 ns
     real lane_phase [3] = '{0.13, 0.47, 0.71};
 
-    task automatic bring_up(input int channel, input string what, input bit timed = 0);
-        #(0.1);
+    task automatic hold_resets(input int channel);
         core_rst_n  = 1'b0;
         lane0_rst_n = 1'b0;
         lane1_rst_n = 1'b0;
@@ -1306,14 +1307,40 @@ module kkrx_slice_tb;
         u_lane0.channel = channel;
         u_lane1.channel = channel;
         u_lane2.channel = channel;
-        clocks_on = 1;
-        start_lanes(lane_phase[0], lane_phase[1], lane_phase[2]);
-        #(12.3);
+    endtask
+
+    // lanes first, the core 8 cycles later
+    task automatic release_resets();
         lane0_rst_n = 1'b1;
         lane1_rst_n = 1'b1;
         lane2_rst_n = 1'b1;
         wait_cycles(8);
         release_core_reset();
+    endtask
+
+    task automatic power_up(input int channel);
+        #(0.1);
+        hold_resets(channel);
+        clocks_on = 1;
+        start_lanes(lane_phase[0], lane_phase[1], lane_phase[2]);
+        #(12.3);
+        release_resets();
+    endtask
+
+    // Every domain is reset in mid-run as at power-up. Given a word, the reset waits for lane 0
+    // to reach that word of the vectors, because some outcomes depend on the data after the reset.
+    task automatic reset_all(input int channel, input int word = -1);
+        if (word >= 0)
+            wait (u_lane0.stream_index % longint'(VECTOR_WORDS) == longint'(word));
+        @(posedge slice_clk);
+        #(cycle_ns * 0.37);
+        hold_resets(channel);
+        wait_cycles(16);
+        release_resets();
+    endtask
+
+    task automatic bring_up(input int channel, input string what, input bit timed = 0);
+        power_up(channel);
         if (timed) begin
             write_control(CONTROL_RESET & ~(32'h1 << CONTROL_ADAPT));
             time_estimate(what);
@@ -2321,6 +2348,196 @@ module kkrx_slice_tb;
         write_control(saved);
     endtask
 
+    // ==================================================================
+    // Acquisition bounds
+    // ==================================================================
+
+    // One estimate and one ACQUIRE of at most 4,000 cycles, with margin, from the start of
+    // ESTIMATE to LOCK.
+    localparam int FIRST_LOCK_LIMIT = 20000;
+
+    // From a channel change in LOCK: the loss of lock, ACQUIRE on the rolled-back set up to
+    // ACQUIRE_TIMEOUT at its reset value, one estimate and one ACQUIRE.
+    localparam int REFIT_LIMIT = UNLOCK_LIMIT + 64 * int'(ACQUIRE_TIMEOUT_RESET) + ESTIMATE_CYCLES
+                               + ESTIMATE_OVERHEAD + 4000;
+
+    // STATUS is polled up to the next lock with correct symbols, counting the entries to ESTIMATE
+    // and ACQUIRE on the way. A lock whose symbols match nothing ends the wait, because the
+    // monitor has already failed it.
+    task automatic follow_to_lock(input longint from, input int limit, output longint estimate_start,
+                                  output longint locked, output int estimates, output int acquires);
+        logic [31:0] status;
+        logic [2:0]  previous;
+        longint      target;
+        target         = syncs + 1;
+        estimate_start = -1;
+        locked         = -1;
+        estimates      = 0;
+        acquires       = 0;
+        previous       = 3'b111;
+        while (syncs < target && sync_state != SYNC_FAILED && cycle - from < longint'(limit)) begin
+            read_status(status);
+            if (status[2:0] != previous) begin
+                if (status[2:0] == STATE_ESTIMATE) begin
+                    estimates++;
+                    if (estimate_start < 0)
+                        estimate_start = cycle;
+                end
+                if (status[2:0] == STATE_ACQUIRE)
+                    acquires++;
+                previous = status[2:0];
+            end
+        end
+        if (syncs >= target)
+            locked = entry_cycle;
+    endtask
+
+    // ==================================================================
+    // First lock under PDL
+    // ==================================================================
+
+    // The outcome of an ACQUIRE that starts on a spoiled seed depends on the symbols around the
+    // seed, so both resets fall at a word of the vectors from which both cases failed to lock in
+    // time on an RTL that applied the gradients of the old taps to the seed.
+    localparam int FIRST_LOCK_WORD = 3264;
+
+    // From the start of ESTIMATE the receiver must lock within one estimate and one ACQUIRE,
+    // without a TIMEOUT, whatever ACQUIRE_TIMEOUT holds.
+    task automatic first_lock(input string what, input logic [31:0] acquire_timeout);
+        logic [31:0] events;
+        longint      estimate_start;
+        longint      locked;
+        int          estimates;
+        int          acquires;
+
+        reset_all(CHANNEL_PDL_TURNED, FIRST_LOCK_WORD);
+        if (acquire_timeout != ACQUIRE_TIMEOUT_RESET)
+            write_register(REG_ACQUIRE_TIMEOUT, acquire_timeout);
+        follow_to_lock(cycle, LOCK_LIMIT, estimate_start, locked, estimates, acquires);
+        read_register(REG_EVENTS, events);
+        if (estimate_start < 0)
+            fail($sformatf("%s: ESTIMATE never seen", what));
+        if (locked < 0)
+            fail($sformatf("%s: no lock with correct symbols within %0d cycles", what, LOCK_LIMIT));
+        else if (locked - estimate_start > longint'(FIRST_LOCK_LIMIT))
+            fail($sformatf("%s: LOCK %0d cycles after ESTIMATE began, expected within %0d", what,
+                           locked - estimate_start, FIRST_LOCK_LIMIT));
+        if (estimates != 1 || acquires != 1)
+            fail($sformatf("%s: %0d estimates and %0d ACQUIRE periods before LOCK, expected one of each", what,
+                           estimates, acquires));
+        if (events[EVENT_TIMEOUT])
+            fail($sformatf("%s: EVENTS %h, TIMEOUT set on the way to the first LOCK", what, events));
+        if (locked >= 0)
+            note($sformatf("%s: LOCK %0d cycles after ESTIMATE began, %0d estimates, EVENTS %h", what,
+                           locked - estimate_start, estimates, events));
+        set_yturn();
+        wait_cycles(LOCKED_WINDOW);
+        check_locked_status(what);
+    endtask
+
+    // ==================================================================
+    // Carrier without data
+    // ==================================================================
+
+    // A 160-code carrier turned by 10 degrees, with no data. It meets the carrier condition, so
+    // the first estimate must end in a seed, and without Y data the Y phase sum is too small to
+    // give a phase. Nothing can lock on it, so data return afterwards for the lock that every run
+    // ends in.
+    localparam logic [7:0] BARE_CARRIER [3] = '{8'd155, 8'd24, 8'hF2};
+
+    task automatic bare_carrier();
+        u_lane0.constant_sample = BARE_CARRIER[0];
+        u_lane1.constant_sample = BARE_CARRIER[1];
+        u_lane2.constant_sample = BARE_CARRIER[2];
+        pause_checks();
+        reset_all(CHANNEL_CONSTANT);
+        time_estimate("carrier without data", ESTIMATE_FLAT_CYCLES);
+        expect_register(REG_CARRIER_LEVEL, CARRIER_LEVEL_VALUE);
+
+        switch_channel(CHANNEL_NOMINAL);
+        wait_cycles(3 * FRAME_WORDS);
+        write_control(control_shadow | (32'h1 << CONTROL_RESTART));
+        resume_checks();
+        wait_sync(LOCK_LIMIT, "data after the carrier without data");
+        set_yturn();
+        wait_cycles(LOCKED_WINDOW);
+        check_locked_status("data after the carrier without data");
+    endtask
+
+    // ==================================================================
+    // Channel step in LOCK
+    // ==================================================================
+
+    // The step falls 8,000 cycles into LOCK, after the first save. The reset before it falls at
+    // a word of the vectors from which an RTL that let ACQUIRE lock on the rolled-back set did so
+    // with Y carrying no data.
+    localparam int STEP_AFTER_LOCK = 8000;
+    localparam int STEP_WORD       = 768;
+
+    // With a valid slot, the step loses lock and rolls back. The rolled-back set may fit, or
+    // ACQUIRE times out and a new seed follows. Every LOCK after the step is checked in full.
+    task automatic channel_step();
+        logic [31:0] status;
+        logic [31:0] events;
+        longint      step;
+        longint      estimate_start;
+        longint      locked;
+        int          estimates;
+        int          acquires;
+        longint      start_exits;
+
+        reset_all(CHANNEL_TILTED, STEP_WORD);
+        wait_sync(LOCK_LIMIT, "channel step");
+        set_yturn();
+        switch_channel(CHANNEL_STEPPED, u_lane0.stream_index + entry_cycle + longint'(STEP_AFTER_LOCK) - cycle);
+        wait_cycles(STEP_AFTER_LOCK - 200);
+        check_locked_status("before the channel step");
+        read_status(status);
+        if (status[STATUS_SLOT_VALID +: 2] == 2'b00)
+            fail($sformatf("STATUS %h: no last-known-good slot valid %0d cycles into LOCK", status,
+                           cycle - entry_cycle));
+        clear_events();
+
+        while (u_lane0.switch_index >= 0)
+            @(posedge slice_clk);
+        step = cycle;
+        pause_checks();
+        wait_unlocked(UNLOCK_LIMIT, "channel step");
+        note($sformatf("channel step: lock lost after %0d cycles", cycle - step));
+        resume_checks();
+
+        follow_to_lock(step, REFIT_LIMIT, estimate_start, locked, estimates, acquires);
+        read_register(REG_EVENTS, events);
+        if (!events[EVENT_LOCK_LOST] || !events[EVENT_ROLLBACK_DONE])
+            fail($sformatf("channel step: EVENTS %h, expected LOCK_LOST and ROLLBACK_DONE", events));
+        if (locked < 0 && sync_state == SYNC_FAILED) begin
+            read_status(status);
+            fail($sformatf("channel step: LOCK %0d cycles after the step with symbols that match nothing sent, STATUS %h",
+                           entry_cycle - step, status));
+            return;
+        end
+        if (locked < 0) begin
+            fail($sformatf("channel step: no lock with correct symbols within %0d cycles of the step", REFIT_LIMIT));
+            return;
+        end
+        if (estimates > 1 || acquires > 2)
+            fail($sformatf("channel step: %0d estimates and %0d ACQUIRE periods before LOCK, expected at most 1 and 2",
+                           estimates, acquires));
+        note($sformatf("channel step: LOCK %0d cycles after the step, %0d estimates, EVENTS %h", locked - step,
+                       estimates, events));
+
+        set_yturn();
+        start_exits = lock_exits;
+        wait_cycles(LOCKED_WINDOW);
+        if (lock_exits != start_exits)
+            fail("channel step: lock lost after the relock");
+        check_locked_status("after the channel step");
+    endtask
+
+    // ==================================================================
+    // Channel changes
+    // ==================================================================
+
     // PDL and the carrier condition
     task automatic run_pdl();
         logic [31:0] status;
@@ -2356,6 +2573,10 @@ module kkrx_slice_tb;
         set_yturn();
         wait_cycles(LOCKED_WINDOW);
         check_locked_status("pdl recovered");
+
+        first_lock("first lock, default ACQUIRE_TIMEOUT", ACQUIRE_TIMEOUT_RESET);
+        first_lock("first lock, ACQUIRE_TIMEOUT 0", 32'h0);
+        bare_carrier();
     endtask
 
     // Quarter turn on Y
@@ -2499,6 +2720,8 @@ module kkrx_slice_tb;
         wait_cycles(LOCKED_WINDOW);
         check_locked_status("after the outage");
         check_event_clear("after the outage");
+
+        channel_step();
     endtask
 
     // ==================================================================

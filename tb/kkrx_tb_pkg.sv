@@ -12,21 +12,24 @@ package kkrx_tb_pkg;
     localparam int VECTOR_SYMBOLS = 2 * VECTOR_WORDS;
     localparam int FRAME_WORDS    = 64;
 
-    localparam int CHANNELS           = 5;
+    localparam int CHANNELS           = 8;
     localparam int CHANNEL_NOMINAL    = 0;
     localparam int CHANNEL_ROTATED    = 1;
     localparam int CHANNEL_YTURN      = 2;
     localparam int CHANNEL_PDL        = 3;
     localparam int CHANNEL_NO_CARRIER = 4;
+    localparam int CHANNEL_PDL_TURNED = 5;
+    localparam int CHANNEL_TILTED     = 6;
+    localparam int CHANNEL_STEPPED    = 7;
 
     // Generated, not read from a file: lane 0 at a constant intensity, lanes 1 and 2 random,
     // or zero for a carrier without signal.
-    localparam int CHANNEL_SYNTHETIC    = 5;
-    localparam int CHANNEL_CARRIER_ONLY = 6;
+    localparam int CHANNEL_SYNTHETIC    = 8;
+    localparam int CHANNEL_CARRIER_ONLY = 9;
     localparam int SYNTHETIC_INTENSITY  = 160;
 
     // Also generated, with every sample of a lane at one value set per lane.
-    localparam int CHANNEL_CONSTANT     = 7;
+    localparam int CHANNEL_CONSTANT     = 10;
 
     function automatic string channel_name(input int channel);
         case (channel)
@@ -34,6 +37,9 @@ package kkrx_tb_pkg;
             CHANNEL_ROTATED:      return "rotated";
             CHANNEL_YTURN:        return "yturn";
             CHANNEL_PDL:          return "pdl";
+            CHANNEL_PDL_TURNED:   return "pdlturned";
+            CHANNEL_TILTED:       return "tilted";
+            CHANNEL_STEPPED:      return "stepped";
             CHANNEL_SYNTHETIC:    return "synthetic";
             CHANNEL_CARRIER_ONLY: return "carrier";
             CHANNEL_CONSTANT:     return "constant";
@@ -48,11 +54,14 @@ package kkrx_tb_pkg;
     localparam real X_ERROR_RATE_MAX = 5.0e-2;
 
     // estimate from start to seed, carrier condition met, continuous stream
-    localparam int ESTIMATE_CYCLES   = 9302;
+    localparam int ESTIMATE_CYCLES      = 9302;
+
+    // the same when the Y phase sum is too small to give a phase, as without Y data
+    localparam int ESTIMATE_FLAT_CYCLES = 9120;
 
     // The first symbol waits for the reconstruction to refill after alignment (L + HILBERT_TAPS / 4,
     // 21 cycles at 24 taps), and the start register and SEED add a few cycles.
-    localparam int ESTIMATE_OVERHEAD = 32;
+    localparam int ESTIMATE_OVERHEAD    = 32;
 
     // seed gain along the carrier on a channel without loss, 2.5 in Q3.12, within 2 percent
     localparam real SEED_GAIN           = 10240.0;
