@@ -120,6 +120,8 @@ the first that holds decides.
    SEED      always                                         ACQUIRE   none
    ACQUIRE   acquire timer reached ACQUIRE_TIMEOUT          ESTIMATE  EVENTS.TIMEOUT
    ACQUIRE   lock detector reports lock                     LOCK      none
+   ACQUIRE   tried set, first window after its load ends    ESTIMATE  estimate_start pulse
+             without lock
    ACQUIRE   TAP_LOAD completed                             ACQUIRE   timer restarted
    LOCK      lock lost, ROLLBACK 1, newest slot valid       ACQUIRE   rollback_request pulse
    LOCK      lock lost otherwise                            ESTIMATE  estimate_start pulse
@@ -129,6 +131,14 @@ the first that holds decides.
 
 Lock is lost when the lock_lost pulse arrives or the lock level is 0. The seed is computed by the Stokes
 estimator at the end of ESTIMATE, so SEED lasts one cycle, in which the tap store loads it.
+
+An ACQUIRE that starts from a rollback or a completed TAP_LOAD while CONTROL.ADAPT is 1 tries its set.
+The set is held without adaptation, and the first lock_checked pulse after the set's tap_load decides.
+With lock the machine enters LOCK, and without it goes to ESTIMATE for a new seed, because a stale set
+adapted by the folded-modulus error can settle on a collapsed Y or a 45-degree minimum that the lock
+detector accepts (LMS loop specification, section 5.6). A window that ends before the tap_load belongs
+to the old set and is ignored. An ACQUIRE entered with CONTROL.ADAPT 0 is not tried, so it ends in LOCK
+or at ACQUIRE_TIMEOUT, and setting ADAPT later in that ACQUIRE starts the adaptation at once.
 
 For three cycles after every state entry, align_start and estimate_start, the machine ignores aligned,
 seed_valid, the lock level and lock_lost. The units answer a start one or two cycles late, and the gated
@@ -142,15 +152,16 @@ The outputs below are registers, loaded from the next state.
 
 .. table:: Outputs by state
 
-   ========  ================  ========  ============  ===========================  ==============
-   State     estimator_enable  err_mode  adapt_enable  step_shift                   symbols_enable
-   ========  ================  ========  ============  ===========================  ==============
-   ALIGN     0                 0         0             STEP_ACQUIRE                 0
-   ESTIMATE  1                 0         0             STEP_ACQUIRE                 0
-   SEED      1                 0         0             STEP_ACQUIRE                 0
-   ACQUIRE   0                 0         ADAPT         STEP_ACQUIRE                 0
-   LOCK      0                 1         ADAPT         STEP_ACQUIRE + STEP_LOCK     1
-   ========  ================  ========  ============  ===========================  ==============
+   ========  ================  ========  ================  ========================  ==============
+   State     estimator_enable  err_mode  adapt_enable      step_shift                symbols_enable
+   ========  ================  ========  ================  ========================  ==============
+   ALIGN     0                 0         0                 STEP_ACQUIRE              0
+   ESTIMATE  1                 0         0                 STEP_ACQUIRE              0
+   SEED      1                 0         0                 STEP_ACQUIRE              0
+   ACQUIRE   0                 0         ADAPT, 0 while a  STEP_ACQUIRE              0
+                                         set is tried
+   LOCK      0                 1         ADAPT             STEP_ACQUIRE + STEP_LOCK  1
+   ========  ================  ========  ================  ========================  ==============
 
 estimator_enable is 1 during reset, so that the synchronous reset reaches the gated estimator registers.
 step_shift is the 5-bit sum; the LMS treats values above 15 as 15. The sum is kept in a register of its
@@ -274,6 +285,11 @@ replies, EVENTS set and clear, tap store host access, TAP_LOAD, seed load, saves
 rollback during a save and beside it, a host access during a save, a TAP_LOAD pre-empted by a rollback,
 capture with read-back, the framer's sign and YTURN mapping and the symbols carried in reply words. The
 state bench drives u_control alone through every transition of section 3, including the rollback that
-only a valid newest slot allows and the ACQUIRE timeout after a failed rollback. Both benches pass, with
-408 checks in all. They do not cover the control units inside the whole slice, their timing, or a
-four-state simulation.
+only a valid newest slot allows, the ACQUIRE timeout after a failed rollback and the tried set of
+section 3.1 (rollback and TAP_LOAD, with and without lock in the first window, with ADAPT 0). The state
+bench passes its 50 checks. The packet bench passes 370 of 375 checks. Five fail, and they stay in the
+bench as misses. It expects the reset values 0x0000_1451 of CONTROL and 0x0400 of ACQUIRE_TIMEOUT, and
+cfg_ready in the second cycle after the release of core_rst_n and low in the cycle of its fall, where
+the interface specification gives 0x0000_1141, 0x0100 and the cfg_ready timing of its section 7.3.
+The benches do not cover the control units inside the whole slice, their timing, or a four-state
+simulation.

@@ -75,7 +75,9 @@ that follow from it are derived below for a channel without loss.
 The reconstruction needs the carrier to dominate lane 0. The carrier condition is met when at least 3/4
 of the carrier power falls on lane 0, which is a Jones rotation of the carrier of 30 degrees or less, when
 the carrier-to-signal ratio seen in the averaged Stokes vector is 9 dB or more, and when the mean
-carrier power on the lanes is 16 codes or more. u_stokes checks the condition with every estimate. When
+carrier power on the lanes is 16 codes or more. In the quantities of section 3.2 the tests are
+2 V1 >= M, M >= 4 (V0 - M) and M >= 2,048 (16 codes). The second is 9 dB of carrier over the X data
+when X and Y carry equal power. u_stokes checks the condition with every estimate. When
 it fails, carrier_ok is 0, no seed is loaded and the receiver stays in ESTIMATE, so there is no lock and
 STATUS.CARRIER_OK shows the cause. A channel that leaves the condition while locked loses lock through
 the lock detector, and the receiver locks again once the condition holds.
@@ -232,7 +234,8 @@ The estimator is not in a hurry, so one 12 x 12 multiplier serves all its produc
 selected into a register, and the product takes two more stages. The estimator takes the slot-0 symbol
 of a valid word, issues its five products in the next five cycles, and takes the next valid word five
 cycles after the last one. Each component keeps 4 fraction bits (truncated), and 1024 symbols are summed
-in 24-bit registers, each addend registered once before it is added. The data average out of the
+in 24-bit registers, each addend registered once before it is added. s0 to s3 are formed from products
+each truncated to 4 fraction bits, floor(w_k^2 / 2^10) and floor(w0 w_k / 2^9). The data average out of the
 sum, which leaves the Stokes vector of the carrier, (S1, S2, S3) = A_r^2 p with A_r the received carrier
 amplitude and p its unit polarization vector, and S0 = A_r^2 plus the signal power.
 
@@ -245,8 +248,10 @@ that give exact floor results:
 
    M = sqrt(V1^2 + V2^2 + V3^2),  T = V1 + M,  a = 2048 C sqrt(T) / M,  (p, q) = a (V2, V3) / T,
 
-where C is the carrier level of the transmitter (parameter CARRIER_LEVEL, 506 = 31.62 level units). The
-seed is g U^H, where U is unitary with the carrier's Jones vector as its first column (first component
+where C is the carrier level of the transmitter (parameter CARRIER_LEVEL, 506 = 31.62 level units). In
+integer operations M = floor(sqrt(2^8 (floor(V1^2/2^8) + floor(V2^2/2^8) + floor(V3^2/2^8)))),
+a = floor(C floor(sqrt(floor(2^20 floor(2^14 T / M) / M))) / 2^6), and p, q carry the sign of V2, V3
+with magnitude min(floor(floor(2^16 a / T) abs(V) / 2^16), 32767). The seed is g U^H, where U is unitary with the carrier's Jones vector as its first column (first component
 real and positive) and g = C / A_r. a is g times the X component of that Jones vector, and p + jq is g
 times the conjugate of its Y component. Written as the twelve real taps of the MIMO (tap t = 3r + k,
 Q3.12), the carrier seed is
@@ -278,6 +283,13 @@ power to 0 fraction bits, saturated to 8, 9 and 13 bits), and the fourth powers 
 If the sum is too small to give a phase (magnitude below 64 after division by 8), the Y rows are left as
 in 3.2. The model finds the Y phase within 1.3 degrees of a quarter turn, with and without PDL.
 
+The sums R and I of the fourth powers are shifted right by 3 and clamped to ±32767, and
+m = floor(sqrt(2^8 (floor(R^2/2^8) + floor(I^2/2^8)))). For m below 64 the Y rows stay as in 3.2.
+Otherwise c = trunc(-2^14 R / m) and s = trunc(-2^14 I / m). Each half-angle step then gives
+c' = floor(sqrt(2^13 (2^14 + c))) and s' = trunc(2^13 s / c') for c >= 0, or
+s' = floor(sqrt(2^13 (2^14 - c))) and c' = trunc(2^13 s / s') otherwise. Each turned tap product is
+trunc(tap x factor / 2^14), and t6 and t9 are clamped to ±32767. Here trunc rounds toward zero.
+
 The quarter turn itself remains. Y can come out turned by 0, 1, 2 or 3 quarters, and the LMS keeps that
 turn. The FEC decoder determines it after each entry to LOCK, and the host writes CONTROL.YTURN, which
 turns the Y soft values in u_framer by that many quarters. X has no such ambiguity because the carrier
@@ -308,8 +320,10 @@ multiplier is free.
    Block 1: 1024 symbols, one per 5 cycles  5116                  start to the last symbol
    Carrier axis, condition and gain         259                   last block-1 symbol to block 2
    Block 2: 256 symbols, one per 14 cycles  3570                  first to last block-2 symbol
-   Y phase and turned taps                  357                   last block-2 symbol to seed_valid
+   Y phase and turned taps                  357, or 175 when the  last block-2 symbol to seed_valid
+                                            sum is too small
    Total, carrier condition met             9302                  start to seed_valid
+   Total, Y phase sum too small             9120                  start to seed_valid
    Total, carrier condition failed          5198                  ends after the condition check
    =======================================  ====================  ===================================
 
@@ -418,23 +432,9 @@ of several hundred samples with a CSPR near 26 dB. Both lie outside the requirem
 keeps the planned structure at CSPR 20 dB. HILBERT_TAPS = 24 lowers the X floor by a factor of 2 to 3.
 
 For verification the symbol errors in LOCK are bounded as follows. Y must be exact after the quarter
-turn of 3.3. X may have a symbol error rate up to 5.0e-2, which covers the whole-slice model on the
-vectors of tb/vectors with HILBERT_TAPS 16, listed below from ``python3 model/make_vectors.py --check``
-(each file replayed four times, settings as in 5.3). The rotated and fast vectors did not lock in
-that run (see 5.3).
-
-.. table:: Model symbol errors in LOCK on the test vectors
-
-   ==========  ============  ========  ===============  ========
-   Vector      First LOCK    Symbols   X errors         Y errors
-   ==========  ============  ========  ===============  ========
-   nominal     cycle 9314    14138     290 (2.1e-2)     0
-   yturn       cycle 10082   12602     284 (2.3e-2)     0
-   pdl         cycle 11362   10042     411 (4.1e-2)     0
-   rotated     none
-   nocarrier   none
-   fast        none
-   ==========  ============  ========  ===============  ========
+turn of 3.3. X may have a symbol error rate up to 5.0e-2 with HILBERT_TAPS 16 to 24, and up to 1.0e-1
+with 12 and 14. The results of the whole-slice model on the vectors of tb/vectors are given in the LMS
+loop specification, section 7.
 
 5. Reference model and checks
 =============================
@@ -484,47 +484,14 @@ seed_valid. The results of the last run are listed below.
 --------------------
 
 model/slice.py runs the chain cycle by cycle, with the receiver states of the control specification
-reduced to ESTIMATE, SEED, ACQUIRE and LOCK. It uses STEP_ACQUIRE 5, STEP_LOCK 4, LOCK_LIMIT 128,
-UNLOCK_LIMIT 512 and MISS_DISTANCE 3. Symbols are counted only in LOCK, X exactly and Y after the
-quarter turn that the first 256 symbols of each LOCK period give. The commands were
-``python3 model/slice.py steady pdl fast beyond --symbols 60000`` and
-``python3 model/slice.py excursion --symbols 90000``, and the results are below.
-
-.. table:: Whole-slice model results, HILBERT_TAPS 16, no noise
-
-   ==========  ======================================  ==================================  ========  =============  =============
-   Scenario    Channel                                 Receiver events (cycle)             Symbols   X errors       Y errors
-   ==========  ======================================  ==================================  ========  =============  =============
-   steady      angle 0.35 rad, retardance 1.1 rad      SEED 8800, LOCK 9570                40858     1223 (3.0e-2)  0
-   pdl         steady with 3 dB PDL                    SEED 8800, no LOCK                  0
-   fast        retardance 1 Mrad/s, angle wobble       SEED 8800, no LOCK                  0
-               0.25 ± 0.15 rad at 200 kHz
-   beyond      angle 1.05 rad                          NO CARRIER every 5196 cycles        0
-   excursion   steady, angle 1.05 rad from cycle       LOCK 9826, LOCK LOST 15202, three   20570     878 (4.3e-2)   342 (1.7e-2)
-               15000 to 30000                          NO CARRIER, SEED 39576, LOCK 40090
-   ==========  ======================================  ==================================  ========  =============  =============
-
-The estimator and the carrier condition behave as specified in every run. Beyond the carrier condition
-the receiver never locks, and STATUS.CARRIER_OK would stay 0. In the excursion the lock is lost 202
-cycles after the carrier leaves, and 341 of the 342 Y errors fall in those cycles (one falls before,
-in 10380 symbols). The receiver locks again 10090 cycles after the carrier returns, because the
-estimate running at that moment still sees the old channel and fails. The X errors are the floor of
-4.2. With HILBERT_TAPS = 24 the steady run gives 554 X errors in 41362 symbols (1.3e-2) and no Y
-errors (``--taps 24``).
-
-Two results are open and lie in the loop. Under PDL the seed is right: with the seed taps and no
-adaptation, Y = -0.862j b with a residual error of 0.047 rms, and X = 0.983 a + (-0.13 + 0.26j) b, the
-leak of Y into X that the unitary seed cannot remove. The loop does not bring the misses below
-LOCK_LIMIT in this channel, although it locks on the pdl test vector (4.2). The rotated test vector
-(angle -0.4 rad, retardance -2.0 rad) does not lock either, although its seed is as good as that of the
-steady channel (residual error 0.14 rms on X, which is the floor of 4.2, and 0.05 on Y). Under the fast
-rotation the loop does not follow the channel and never locks. Neither case was run with noise, and the
-noisy channel of model/channel.py was not part of these runs.
+reduced to ESTIMATE, SEED, ACQUIRE and LOCK. Symbols are counted only in LOCK, X exactly and Y after the
+quarter turn that the first 256 symbols of each LOCK period give. The results with the present loop are
+given in the LMS loop specification, section 7.
 
 5.4 Test vectors
 ----------------
 
-model/make_vectors.py writes 4096-word circular lane files for six channels and the transmitted symbols
+model/make_vectors.py writes 4096-word circular lane files for nine channels and the transmitted symbols
 to tb/vectors, with a README that gives the format. ``python3 model/make_vectors.py --check`` also runs
 the receiver model on each channel.
 

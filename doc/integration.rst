@@ -292,10 +292,12 @@ and core_rst_n for 8 core cycles longer, with all clocks running.
 
 The resets may be released in either order. The testbench releases the lanes first at power-up, and in
 its lane reset run it releases each lane while the core runs. The receiver starts in ALIGN and waits
-there until all three buffers run, so it leaves ALIGN only after the last release. cfg_ready rises in
-the second core_clk cycle after core_rst_n rises, and a word offered in that cycle is taken. A lane
+there until all three buffers run, so it leaves ALIGN only after the last release. cfg_ready rises at
+the third core_clk edge after core_rst_n rises, or the fourth when the rise comes close to an edge, and a
+word offered from then on is taken. A lane
 reset alone, at any time, returns the receiver to ALIGN, and sym_valid falls until the next LOCK. After
-the last release the receiver reaches LOCK within one estimate (9,302 cycles) and one ACQUIRE, which
+the last release the receiver reaches LOCK within one estimate (9,302 cycles, or 9,120 when the Y phase
+sum is too small) and one ACQUIRE, which
 took at most 4,000 cycles in the reference model.
 
 7. Configuration and the FEC decoder
@@ -353,11 +355,14 @@ They are listed below.
           samples per symbol, because the Hilbert phase      and 8.6e-3 on a steady one with least-squares taps
           error is scaled by the carrier. Y is free of       (datapath specification, section 4.2), and 1.0e-2
           errors.                                            to 1.2e-2 with the loop at 112 krad/s (LMS loop
-                                                             specification, section 5.6). The testbench allows
-                                                             up to 5.0e-2 on X.
+                                                             specification, section 5.6). X is bounded at
+                                                             5.0e-2 with HILBERT_TAPS 16 to 24, and at 1.0e-1
+                                                             with 12 and 14.
    M2     The LMS loop follows a polarization rotation of    acquires and holds lock at 112 krad/s, and follows
           up to 112 krad/s. 1 Mrad/s is not reached.         up to 150 krad/s once locked at the default steps
-                                                             (LMS loop specification, section 5.6)
+                                                             with HILBERT_TAPS 16 or more. With 12, 2 of 40
+                                                             runs at 150 krad/s gave one Y error in 80,000
+                                                             symbols (LMS loop specification, section 5.6)
    =====  =================================================  =====================================================
 
 Both figures come from the reference model, not from a run of the layout.

@@ -163,6 +163,7 @@ a header word, whose bits 15:12 hold the opcode and bits 11:0 the register addre
    ======  ======  =========================================================================
 
 After the last word of a packet, cfg_ready is 0 until the packet's reply has left on the symbol bus.
+cfg_ready is 1 at every other time outside reset, between the words of a packet too.
 One packet is handled at a time, and replies leave in the order of their packets. The words of one
 reply leave in consecutive cycles, and the first of them leaves at most 16 cycles after the last word
 of its packet.
@@ -208,7 +209,7 @@ addresses, not byte addresses.
    0x008 .. 0x00A   OCCUPANCY0 .. 2         RO      bits 4:0 current, 12:8 minimum, 20:16 maximum (lane 0 .. 2)
    0x00B            WATERMARK_CLEAR         WO      any write restarts the minimum and maximum of all lanes
    0x00C            DESKEW                  RO      bits 3:0, 7:4, 11:8, delay of lane 0, 1, 2 in words
-   0x010            CAPTURE                 RW      bit 0 START (write 1), bit 1 BUSY (RO), bit 2 DONE (RO)
+   0x010            CAPTURE                 RW      bit 0 START (write 1, reads 0), bit 1 BUSY (RO), bit 2 DONE (RO)
    0x011            TAP_LOAD                WO      bits 5:0, number of a configured tap set to load
    0x020 .. 0x02B   TAP0 .. TAP11           RO      taps in use, sign-extended Q3.12
    0x400 .. 0x4FF   TAPSTORE                RW      tap store word (address - 0x400) / 2; even address bits 31:0, odd bits 63:32
@@ -217,7 +218,8 @@ addresses, not byte addresses.
    0xA00 .. 0xAFF   CAPTURE2                RO      captured words of lane 2
    ===============  ======================  ======  =========================================================
 
-The fields of CONTROL, STATUS and EVENTS are as follows.
+CARRIER_LEVEL, TAP0 to TAP11 and DESKEW read 0 from core reset until the first seed or alignment. The
+fields of CONTROL, STATUS and EVENTS are as follows.
 
 .. table:: CONTROL fields (reset 0x0000_1141)
 
@@ -253,7 +255,8 @@ The fields of CONTROL, STATUS and EVENTS are as follows.
    2:0      RESTART         lane 0 .. 2 buffer restarted (reset of either side, empty or full)
    5:3      EMPTY           lane 0 .. 2 buffer ran empty
    8:6      FULL            lane 0 .. 2 buffer ran full
-   9        MISALIGN        a marker was outside its column, or missing
+   9        MISALIGN        a marker was outside its column or missing, or a lane gave no word
+                            while aligned, as in every buffer restart
    10       LOCK_LOST       the lock detector lost lock
    11       ROLLBACK_DONE   a last-known-good set was loaded
    12       TIMEOUT         ACQUIRE did not reach LOCK in time
@@ -284,13 +287,20 @@ The receiver runs through five states. STATUS.STATE shows the current one.
 
 On loss of lock the receiver goes to ESTIMATE. With ROLLBACK set and a valid last-known-good slot, it
 instead loads the newest valid slot and goes to ACQUIRE. ACQUIRE that has not reached LOCK within
-ACQUIRE_TIMEOUT goes to ESTIMATE, so a rolled-back set that no longer fits is replaced by a new seed.
-ESTIMATE also waits while the carrier condition fails, and then STATUS.CARRIER_OK is 0.
+ACQUIRE_TIMEOUT goes to ESTIMATE. ESTIMATE also waits while the carrier condition fails, and then
+STATUS.CARRIER_OK is 0.
 
-An estimate takes 9,302 cycles. On a channel within the carrier condition and the supported rotation
-rate, ACQUIRE reaches LOCK within 4,000 cycles in the reference model. The receiver therefore locks
-within one estimate and one ACQUIRE after ALIGN, and after a rollback to a set that no longer fits
-within ACQUIRE_TIMEOUT, one more estimate and one more ACQUIRE.
+A set that is not a fresh seed, loaded by a rollback or by TAP_LOAD while CONTROL.ADAPT is 1, is held
+without adaptation until the first lock window after its load ends. If that window gives lock, the
+receiver enters LOCK. If not, it goes to ESTIMATE, so a set that no longer fits is replaced by a new
+seed. With CONTROL.ADAPT 0 the taps never adapt, and ACQUIRE ends in LOCK or at ACQUIRE_TIMEOUT as
+for a seed.
+
+An estimate takes 9,302 cycles, or 9,120 when the Y phase sum is too small. On a channel within the
+carrier condition and the supported rotation rate, ACQUIRE reaches LOCK within 4,000 cycles in the
+reference model. The receiver therefore locks within one estimate and one ACQUIRE after ALIGN, and
+after a rollback to a set that no longer fits within one lock window, one more estimate and one more
+ACQUIRE.
 
 A buffer restart, a marker outside its column and a write of CONTROL.RESTART return the receiver to
 ALIGN from any state. A TAP_LOAD loads the set into the taps and moves the receiver to ACQUIRE when it
@@ -308,7 +318,8 @@ words 3 to 5 slot 1. Configured set n (2 to 41) starts at word 3n.
 
 While the receiver is in LOCK, the current taps are saved every SAVE_INTERVAL into the last-known-good
 slot that was not written last. A slot becomes valid, and the newest, only after its third word has been
-written. Both slots are invalid after core reset.
+written. Both slots are invalid after core reset. SLOT_NEWEST is 0 after core reset, so the first save
+writes slot 1.
 
 Requests meet on the tap store as follows.
 
@@ -325,8 +336,9 @@ Requests meet on the tap store as follows.
    =====================================  =========================================================
 
 The host writes a tap store word in two halves. A write to an even address stores bits 31:0 in a holding
-register, and a write to the next odd address writes the whole 64-bit word. A host read returns the half
-that the address selects.
+register, and a write to the next odd address writes the whole 64-bit word. A write to an even address
+only fills the holding register and is never refused. A host read returns the half that the address
+selects.
 
 7.2 Capture
 -----------
@@ -363,9 +375,10 @@ delay of section 1 around a reset as well. A word is taken at an edge at which c
 are both 1.
 
 A word that is taken at one of the one or two edges after the fall is discarded together with the rest of
-its packet. A packet that core_rst_n cuts is lost whole. Its write is not carried out and no reply word
-for it appears on the symbol bus, even when its last word was taken at one of those edges. The register
-file returns to its reset values in any case. The sender must therefore treat every packet in progress
+its packet. A packet that core_rst_n cuts is lost whole, and no reply word for it appears on the symbol
+bus, even when its last word was taken at one of those edges. A register write is undone by the reset.
+A TAPSTORE write cut after its last word was taken may or may not have been written. The register file
+returns to its reset values in any case. The sender must therefore treat every packet in progress
 when it asserts core_rst_n as lost, and send it again from its header after cfg_ready has risen.
 
 The first packet after the reset is carried out normally. A header that is offered during the reset is
@@ -374,7 +387,8 @@ taken at the first edge after cfg_ready rises.
 8. Resets
 =========
 
-Each clock domain has its own reset. A reset of one domain alone has the effects given below.
+Each clock domain has its own reset. Each reset must stay low for at least one cycle of its domain's
+clock. A reset of one domain alone has the effects given below.
 
 .. table:: Reset of one domain
 

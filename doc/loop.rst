@@ -307,7 +307,10 @@ A soft value is a miss when its distance is MISS_DISTANCE or more. The detector 
 eight values of every valid cycle over a window of 256 valid cycles (2,048 values). At the end of a
 window, lock is set when it was clear and the count is LOCK_LIMIT or less, and it is cleared with a
 one-cycle lock_lost pulse when it was set and the count is more than UNLOCK_LIMIT. tap_load clears lock
-without lock_lost and starts a new window, because every tap load puts the receiver into ACQUIRE.
+without lock_lost and starts a new window, because every tap load puts the receiver into ACQUIRE. At the
+end of every window that no tap load cut, lock_checked is 1 for one cycle, together with the new lock.
+u_control uses it to judge a set that is not a fresh seed. The detector runs on every valid cycle in
+every state, so STATUS.LOCKED and EVENTS.LOCK_LOST can change outside ACQUIRE and LOCK.
 
 The fields of LOCK_CONFIG are listed below.
 
@@ -418,8 +421,9 @@ low bit of the result is the rounding bit, and the step is rounded in the stage 
 real units the step is mu = 2^-(s+7) per symbol. tap_load writes the loaded tap into the upper 16 bits
 and clears the lower 8, and it has priority over the update. The taps hold when adapt_enable is 0. A
 loaded set that is not of the complex form keeps its difference from that form (for example tap 5 +
-tap 1) as loaded. The gradients of the symbols in flight at a load were computed with the old set and
-are applied to the new one.
+tap 1) as loaded. The steps that reach the update in the 13 cycles after a load belong to symbols that
+met the previous set, since the new set is in use two cycles after the load and a symbol's step arrives
+11 cycles after it enters the MIMO, so those steps are dropped.
 
 The defaults are an acquisition step of 4 and a lock step of 5 (STEP_ACQUIRE 4, STEP_LOCK 1, CONTROL
 reset value 0x0000_1141). They were chosen with the whole-slice model and the centering of section 5.2.
@@ -481,8 +485,9 @@ see because the Y values still sit on 16QAM levels. The limit is set by the acqu
 tracking. The seed is estimated over about 9,000 cycles, during which the retardance turns by about
 0.9 rad at 125 krad/s, and the folded-modulus error must then catch both the rotation and the stale
 seed. Once in LOCK, the loop follows a rotation that starts after lock up to 150 krad/s at the default
-steps (175 krad/s gives 3 Y errors in 60,334 symbols with HILBERT_TAPS 16, and 4 with 24) and up to 250 krad/s with STEP_LOCK 0. With
-HILBERT_TAPS 24, 150 krad/s holds as well. The runs at 125, 150 and 175 krad/s were repeated with the
+steps with HILBERT_TAPS 16 or more (175 krad/s gives 3 Y errors in 60,334 symbols with HILBERT_TAPS 16, and 4 with 24) and up to 250 krad/s with STEP_LOCK 0. With
+HILBERT_TAPS 24, 150 krad/s holds as well. With HILBERT_TAPS 12, 2 of 40 runs at 150 krad/s gave one Y
+error in 80,000 symbols. The runs at 125, 150 and 175 krad/s were repeated with the
 carrier trim of section 3.4 and gave the same outcomes. The command below runs the 150 krad/s case,
 with the retardance held until cycle 16,000.
 

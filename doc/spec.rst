@@ -159,6 +159,20 @@ this outline. The changes since the freeze are listed below.
             enable register and by scan_en; u_tapstore      1.0's 102.06 mW (run 16, power
             takes scan_en                                   breakdown), while the store is idle in
                                                             almost every cycle
+   a272f25  u_lms drops the steps that reach the update in  a seed spoiled by the gradients of the
+            the 13 cycles after a tap load                  set it replaced, so that on a channel
+                                                            with 3 dB of polarization-dependent
+                                                            loss ACQUIRE timed out, and never
+                                                            locked with ACQUIRE_TIMEOUT 0 (LMS loop
+                                                            specification, section 5.4)
+   a272f25  u_control tries a rolled-back or host-loaded    a stale rolled-back set locked with Y
+            set for one lock window without adaptation      carrying no data, which the lock
+            and goes to ESTIMATE without lock; u_slicer     detector accepts, so the timeout never
+            gives the window end (lock_checked)             fired (the design review's case S2,
+                                                            control specification, section 3.1)
+   a272f25  the carrier condition no longer requires        a fully polarized carrier passed or
+            V0 - M > 0                                      failed by rounding alone (datapath
+                                                            specification, section 1.3)
    =======  ==============================================  =========================================
 
 Synthesis of that RTL in run 13 gave 117,351 cells and 15,817 um2 of cells in the scan netlist,
