@@ -725,6 +725,16 @@ its own on that database, with SS and FF, the trim made eight of those leaves RV
 leaf SLVT, and the core_clk sinks then lay between 242.4 and 293.0 ps (50.6 ps), with the worst
 setup unchanged (+0.5 ps) and the worst hold from +2.8 to +4.4 ps.
 
+The last step is a clock slew guard, after the recovery, since every step before it may change the
+loads or the flavour of a clock buffer. The specification limits the clock slew to 60 ps at the
+typical corner, and run 23's sign-off read 60.163 ps at u_capture.ram_write_data1[2]/CLK, below a
+capture-gate leaf (BUFx16f LVT, 19.6 ps of wire) that the trim had left as it was. The guard reads
+the larger of the rise and fall slew at TT at every clock sink, and the buffer that drives a sink
+above 58 ps takes the next faster flavour, within the trim's floors. route_eco_clock_slew.rpt lists
+the swaps, the sinks still above 58 ps and the worst sink slew. A faster flavour drives the same
+wire harder but does not shorten it. On run 24's tree-stage database, at the placement estimate, it
+took the worst capture sink from 110.9 to 109.9 ps at TT, so the guard removes a small excess only.
+
 The final stage fills the rows with filler cells of all three flavours and writes final.odb and
 final.def. flow/gds.py streams the DEF with KLayout and merges the kit's cell GDS. The kit has no
 layout for any of its SRAM macros, so all six are empty cells in the GDS, and gds.py stops on any
@@ -788,9 +798,9 @@ sign-off read 102.06 mW as run 15's did.
 
 .. table:: Power of release 1.0 by cell class (run 16, mW)
 
-   ==========================  ======  ====================================================
+   =========================  =======  ====================================================
    Class                       Power   Content
-   ==========================  ======  ====================================================
+   =========================  =======  ====================================================
    clock-tree buffers          16.29   1,043 cells, 16.11 mW of it SLVT; 10.1 mW internal,
                                        5.9 mW switching of the clock wires and pins
    clock gates                  0.00   the estimator and capture gates
@@ -801,7 +811,7 @@ sign-off read 102.06 mW as run 15's did.
    macros                      37.66   17.66 mW of Liberty power and 20 mW of the
                                        specification's figures
    total                      102.06   internal 59.5, switching 19.9, leakage 2.68
-   ==========================  ======  ====================================================
+   =========================  =======  ====================================================
 
 By unit, u_lms drew 30.1 mW (21.8 mW of it its two history memories), the clock network 16.3 mW,
 u_mimo 14.9 mW, u_recon 12.6 mW, u_capture 9.5 mW, u_tapstore 6.6 mW, the top level 3.1 mW, each

@@ -187,6 +187,25 @@ if {!$eco_reroute} {
     close $recover_file
     step_done recover_thresholds
 
+    # Clock slew guard (doc/flow.rst, section 8): the buffers that drive clock sinks above the guard
+    # at the typical corner take a faster flavour, after every other swap has been made.
+    lassign [vt_clock_slew $clock_slew_corner $clock_slew_guard_ps $eco_setup_margin_ps \
+        $vt_register_hold_floor_ps] slew_swaps slew_over
+    set slew_file [open $out/route_eco_clock_slew.rpt w]
+    puts $slew_file "# flow/vt_recover.tcl: clock slew guard in the routed ECO, $clock_slew_guard_ps ps at\
+        $clock_slew_corner, floors setup $eco_setup_margin_ps ps, hold $vt_register_hold_floor_ps ps"
+    dict for {name change} $slew_swaps {
+        puts $slew_file [format "%-60s %-24s -> %s" $name {*}$change]
+    }
+    dict for {name slew} $slew_over {
+        puts $slew_file [format "over %-55s %6.1f ps" $name $slew]
+    }
+    set slews [lmap pin [vt_clock_sinks] { vt_pin_slew $pin $clock_slew_corner }]
+    puts $slew_file [format "total %d, sinks over the guard %d, worst clock sink slew %.1f ps" [dict size $slew_swaps] \
+        [dict size $slew_over] [tcl::mathfunc::max {*}$slews]]
+    close $slew_file
+    step_done clock_slew
+
     set added 0
     set removed 0
     set rerouted 0

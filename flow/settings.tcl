@@ -290,5 +290,10 @@ set vt_register_rounds    2
 set clock_trim_clock      core_clk
 set clock_trim_skew_ps    55
 set clock_trim_rounds     2
+# Clock slew guard in the routed ECO (flow/vt_recover.tcl): the specification's clock slew limit
+# is 60 ps at the typical corner, and run 23's sign-off read 60.163 ps at a capture-gate sink whose
+# buffer the clock trim had left as it was. The guard keeps 2 ps of that limit in hand.
+set clock_slew_corner     TT
+set clock_slew_guard_ps   58
 set eco_route_iterations  8
 set eco_route_retries     3

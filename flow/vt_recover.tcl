@@ -381,9 +381,7 @@ proc vt_registers {setup_target hold_target setup_floor hold_floor rounds} {
 # Latency of every clock pin of one clock at the registers, latches and macros, in ps from the
 # clock port, rising edge, with the late derate (the project's clock check reads it the same way).
 # A pin reached by more than one clock is left out.
-proc vt_clock_latency {clock_name} {
-    set clock [get_clocks $clock_name]
-    set base [get_property [lindex [get_property $clock sources] 0] arrival_max_rise]
+proc vt_clock_sinks {} {
     set pins [all_registers -clock_pins]
     foreach inst [[ord::get_db_block] getInsts] {
         if {![[$inst getMaster] isBlock]} continue
@@ -391,10 +389,16 @@ proc vt_clock_latency {clock_name} {
             if {[get_property $pin is_clock]} { lappend pins $pin }
         }
     }
+    return $pins
+}
+
+proc vt_clock_latency {clock_name} {
+    set clock [get_clocks $clock_name]
+    set base [get_property [lindex [get_property $clock sources] 0] arrival_max_rise]
     # The pins are kept by name, since a pattern would read the brackets of a name.
     set ::vt_clock_pins {}
     set latency {}
-    foreach pin $pins {
+    foreach pin [vt_clock_sinks] {
         set clocks [lmap c [get_property $pin clocks] { get_name $c }]
         if {$clocks ne $clock_name} continue
         set arrival [get_property $pin arrival_max_rise]
@@ -419,7 +423,6 @@ proc vt_sink_slacks {cell} {
 # value before, and a round goes back as a whole when the skew does not fall. Clock gates and the
 # tree above the buffers that drive sinks are left alone. Returns the swaps kept.
 proc vt_clock_trim {clock_name target rounds setup_floor hold_floor} {
-    set block [ord::get_db_block]
     vt_timer_cells
     set kept {}
     for {set round 1} {$round <= $rounds} {incr round} {
@@ -431,60 +434,18 @@ proc vt_clock_trim {clock_name target rounds setup_floor hold_floor} {
         set skew [expr {$high - $low}]
         puts [format "vt_clock_trim: round %d, %s from %.1f to %.1f ps, skew %.1f ps" $round $clock_name $low $high $skew]
         if {$skew <= $target} break
-        # The buffer on each sink's clock net, and the cells of its sinks
+        # The buffer on each sink's clock net
         set moves {}
-        set sinks {}
         dict for {name value} $latency {
             if {$value >= $high - $target && $value <= $low + $target} continue
             set way [expr {$value < $high - $target ? "slower" : "faster"}]
-            set pin [dict get $::vt_clock_pins $name]
-            foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
-                set buffer [vt_path_cell $driver]
-                if {$buffer eq ""} continue
-                set master [[$block findInst $buffer] getMaster]
-                if {![string match BUF* [$master getName]]} continue
-                if {[dict exists $moves $buffer] && [dict get $moves $buffer] ne $way} { dict set moves $buffer none; continue }
-                dict set moves $buffer $way
-            }
+            set buffer [vt_clock_buffer [dict get $::vt_clock_pins $name]]
+            if {$buffer eq ""} continue
+            if {[dict exists $moves $buffer] && [dict get $moves $buffer] ne $way} { set way none }
+            dict set moves $buffer $way
         }
-        set swapped {}
-        set before {}
-        dict for {buffer way} $moves {
-            if {$way eq "none"} continue
-            set old [[[$block findInst $buffer] getMaster] getName]
-            set new [expr {$way eq "slower" ? [vt_slower $old] : [vt_faster $old]}]
-            if {$new eq "" || [[ord::get_db] findMaster $new] eq "NULL"} continue
-            set cells {}
-            foreach load [get_pins -quiet -of_objects [get_nets -of_objects [get_pins -of_objects [dict get $::vt_cells $buffer] -filter "direction==output"]]] {
-                if {[get_property $load direction] ne "input"} continue
-                set cell [get_cells -of_objects $load]
-                dict set cells [get_full_name $cell] [list $cell [vt_sink_slacks $cell]]
-            }
-            dict set before $buffer $cells
-            dict set swapped $buffer [list $old $new]
-        }
+        set swapped [vt_clock_swaps $moves $setup_floor $hold_floor vt_clock_trim]
         if {![dict size $swapped]} break
-        dict for {buffer change} $swapped { vt_swap $buffer [lindex $change 1] }
-        vt_parasitics
-        for {set pass 1} {$pass <= 20} {incr pass} {
-            set back {}
-            dict for {buffer change} $swapped {
-                dict for {name state} [dict get $before $buffer] {
-                    lassign $state cell slacks
-                    lassign $slacks setup0 hold0
-                    lassign [vt_sink_slacks $cell] setup hold
-                    if {[vt_below $setup $setup0 $setup_floor] || [vt_below $hold $hold0 $hold_floor]} {
-                        lappend back $buffer
-                        puts [format "vt_clock_trim: %s back, %s setup %s hold %s ps, before %s %s" \
-                            $buffer $name $setup $hold $setup0 $hold0]
-                        break
-                    }
-                }
-            }
-            if {![llength $back]} break
-            vt_send_back swapped $back
-        }
-        if {$pass > 20} { error "vt_clock_trim: buffers still below the floor after 20 passes" }
         set values [lsort -real [dict values [vt_clock_latency $clock_name]]]
         set skew_after [expr {[lindex $values end] - [lindex $values 0]}]
         if {$skew_after >= $skew - 0.05} {
@@ -500,6 +461,96 @@ proc vt_clock_trim {clock_name target rounds setup_floor hold_floor} {
         }
     }
     return $kept
+}
+
+# Swaps of clock buffers, each to the slower or faster flavour that a dict of buffer to way names
+# ("none" for neither). A buffer goes back when a data pin of its sinks' cells falls below the
+# floor of its kind and below its value before. Returns the swaps kept, buffer to old and new master.
+proc vt_clock_swaps {moves setup_floor hold_floor tag} {
+    set block [ord::get_db_block]
+    set swapped {}
+    set before {}
+    dict for {buffer way} $moves {
+        if {$way eq "none"} continue
+        set old [[[$block findInst $buffer] getMaster] getName]
+        set new [expr {$way eq "slower" ? [vt_slower $old] : [vt_faster $old]}]
+        if {$new eq "" || [[ord::get_db] findMaster $new] eq "NULL"} continue
+        set cells {}
+        foreach load [get_pins -quiet -of_objects [get_nets -of_objects [get_pins -of_objects [dict get $::vt_cells $buffer] -filter "direction==output"]]] {
+            if {[get_property $load direction] ne "input"} continue
+            set cell [get_cells -of_objects $load]
+            dict set cells [get_full_name $cell] [list $cell [vt_sink_slacks $cell]]
+        }
+        dict set before $buffer $cells
+        dict set swapped $buffer [list $old $new]
+    }
+    if {![dict size $swapped]} { return {} }
+    dict for {buffer change} $swapped { vt_swap $buffer [lindex $change 1] }
+    vt_parasitics
+    for {set pass 1} {$pass <= 20} {incr pass} {
+        set back {}
+        dict for {buffer change} $swapped {
+            dict for {name state} [dict get $before $buffer] {
+                lassign $state cell slacks
+                lassign $slacks setup0 hold0
+                lassign [vt_sink_slacks $cell] setup hold
+                if {[vt_below $setup $setup0 $setup_floor] || [vt_below $hold $hold0 $hold_floor]} {
+                    lappend back $buffer
+                    puts [format "%s: %s back, %s setup %s hold %s ps, before %s %s" \
+                        $tag $buffer $name $setup $hold $setup0 $hold0]
+                    break
+                }
+            }
+        }
+        if {![llength $back]} { return $swapped }
+        vt_send_back swapped $back
+    }
+    error "$tag: buffers still below the floor after 20 passes"
+}
+
+# The buffer on the clock net of a sink pin, or nothing where a clock gate or a port drives it
+proc vt_clock_buffer {pin} {
+    set block [ord::get_db_block]
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+        set buffer [vt_path_cell $driver]
+        if {$buffer eq ""} continue
+        if {[string match BUF* [[[$block findInst $buffer] getMaster] getName]]} { return $buffer }
+    }
+    return {}
+}
+
+# Slew of a pin at one corner, the larger of rise and fall, in ps
+proc vt_pin_slew {pin corner} {
+    array set keys [list -scenes $corner]
+    set scenes [sta::parse_scenes_or_all keys]
+    set worst 0.0
+    foreach vertex [$pin vertices] {
+        foreach edge {rise fall} {
+            set slew [$vertex slew_scenes_string $edge $scenes max 0 3]
+            if {[string is double -strict $slew] && $slew > $worst} { set worst $slew }
+        }
+    }
+    return $worst
+}
+
+# Clock slew guard (doc/flow.rst, section 8): the buffer that drives a clock sink whose slew at the
+# corner exceeds the limit takes the next faster flavour, which drives the same wire harder, within
+# the floors of vt_clock_swaps. Returns the swaps kept and the sinks still above the limit, by name.
+proc vt_clock_slew {corner limit setup_floor hold_floor} {
+    vt_timer_cells
+    set moves {}
+    foreach pin [vt_clock_sinks] {
+        if {[vt_pin_slew $pin $corner] <= $limit} continue
+        set buffer [vt_clock_buffer $pin]
+        if {$buffer ne ""} { dict set moves $buffer faster }
+    }
+    set swapped [vt_clock_swaps $moves $setup_floor $hold_floor vt_clock_slew]
+    set over {}
+    foreach pin [vt_clock_sinks] {
+        set slew [vt_pin_slew $pin $corner]
+        if {$slew > $limit} { dict set over [get_full_name $pin] $slew }
+    }
+    return [list $swapped $over]
 }
 
 # The database name of the cell of a pin, or nothing for a port
