@@ -22,8 +22,11 @@ MAX_SHIFT = 15
 EXTRA_BITS = 8
 
 # Updates in the STALE_CYCLES edges after a tap load would apply steps of
-# symbols that met the previous set, so they are dropped.
+# symbols that met the previous set, so they are dropped. For the same
+# reason the lock detector counts no misses in the WINDOW_STALE_CYCLES
+# edges after the one that clears its window at a load.
 STALE_CYCLES = 13
+WINDOW_STALE_CYCLES = 10
 
 # History centering: the running mean of every history value has
 # MEAN_SHIFT fraction bits and a time constant of 2^(MEAN_SHIFT - 1)
@@ -67,7 +70,7 @@ TAP_PARAMETER = [(0, -1), (2, -1), (3, -1), (1, -1), (3, -1), (2, 1),
 RESET_REGISTERS = [
     'input_valid', 'product_valid', 'sum_valid', 'history_valid', 'u_valid',
     'rotate_valid', 'partial_valid', 'soft_valid', 'err_mode', 'error_valid', 'error',
-    'miss', 'count_valid', 'miss_sum', 'window_count', 'miss_count', 'window_done',
+    'miss', 'count_valid', 'miss_sum', 'window_stale', 'window_count', 'miss_count', 'window_done',
     'window_total', 'lock', 'lock_lost', 'adapt', 'shift', 'write_pointer',
     'read_pointer', 'arrive_valid', 'write_enable', 'read_enable', 'read_valid', 'history',
     'mean', 'offset', 'gradient_products_valid', 'gradient_sum_valid', 'scaled_valid',
@@ -244,6 +247,7 @@ class LoopModel:
         self.miss = [0] * 8
         self.count_valid = 0
         self.miss_sum = 0
+        self.window_stale = 0
         self.window_count = 0
         self.miss_count = 0
         self.window_done = 0
@@ -428,6 +432,10 @@ class LoopModel:
         nxt['window_done'] = 0
         nxt['window_total'] = self.window_total
         if tap_load:
+            nxt['window_stale'] = WINDOW_STALE_CYCLES
+        else:
+            nxt['window_stale'] = max(self.window_stale - 1, 0)
+        if tap_load or self.window_stale:
             nxt['window_count'] = 0
             nxt['miss_count'] = 0
         elif self.count_valid:
