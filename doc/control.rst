@@ -119,10 +119,10 @@ the first that holds decides.
    ESTIMATE  seed_valid, carrier_ok 1                       SEED      seed_load pulse
    SEED      always                                         ACQUIRE   none
    ACQUIRE   acquire timer reached ACQUIRE_TIMEOUT          ESTIMATE  EVENTS.TIMEOUT
+   ACQUIRE   TAP_LOAD completed                             ACQUIRE   timer restarted
    ACQUIRE   lock detector reports lock                     LOCK      none
    ACQUIRE   tried set, first window after its load ends    ESTIMATE  estimate_start pulse
              without lock
-   ACQUIRE   TAP_LOAD completed                             ACQUIRE   timer restarted
    LOCK      lock lost, ROLLBACK 1, newest slot valid       ACQUIRE   rollback_request pulse
    LOCK      lock lost otherwise                            ESTIMATE  estimate_start pulse
    LOCK      TAP_LOAD completed                             ACQUIRE   none
@@ -133,12 +133,16 @@ Lock is lost when the lock_lost pulse arrives or the lock level is 0. The seed i
 estimator at the end of ESTIMATE, so SEED lasts one cycle, in which the tap store loads it.
 
 An ACQUIRE that starts from a rollback or a completed TAP_LOAD while CONTROL.ADAPT is 1 tries its set.
+ADAPT is sampled at that start, and a later write neither starts nor ends a trial.
 The set is held without adaptation, and the first lock_checked pulse after the set's tap_load decides.
 With lock the machine enters LOCK, and without it goes to ESTIMATE for a new seed, because a stale set
 adapted by the folded-modulus error can settle on a collapsed Y or a 45-degree minimum that the lock
 detector accepts (LMS loop specification, section 5.6). A window that ends before the tap_load belongs
 to the old set and is ignored. An ACQUIRE entered with CONTROL.ADAPT 0 is not tried, so it ends in LOCK
-or at ACQUIRE_TIMEOUT, and setting ADAPT later in that ACQUIRE starts the adaptation at once.
+or at ACQUIRE_TIMEOUT, and setting ADAPT later in that ACQUIRE starts the adaptation at once. A window
+ends about 270 cycles after the load with a continuous symbol stream, so an ACQUIRE_TIMEOUT of 1 to 4
+units ends every trial by the timeout. A set that a trial rejects stays the newest valid slot until
+the next save, so a loss of lock before that save rolls it back and tries it once more.
 
 For three cycles after every state entry, align_start and estimate_start, the machine ignores aligned,
 seed_valid, the lock level and lock_lost. The units answer a start one or two cycles late, and the gated

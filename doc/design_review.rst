@@ -15,7 +15,8 @@ changed as the fix column says, and no requirement was eased. The last column na
 that covers the finding. A run listed there that does not pass yet is a listed miss in the verification
 plan and in the project's pending list.
 
-The table lists the findings of the first review (R), the second (S), and two that the reference model
+The table lists the findings of the first review (R), the second (S), the review of the tried set and
+the dropped steps that the RTL repairs after the freeze brought (T), and two that the reference model
 showed during design (M). For S3 to S6 the fix column gives the outcome in the design as it stands, and
 the last column also says what the named run does not show.
 
@@ -54,8 +55,11 @@ the last column also says what the named run does not show.
    S1     Y can lock a quarter turn off and send      high      YTURN field rotates the Y soft values in the    Quarter-turn channel run
           wrong data as valid                                   framer; the FEC decoder sets it after LOCK
    S2     With rollback enabled, a set that no        high      Valid bit per slot, cleared by reset; ACQUIRE   Rollback run with a changed channel and a
-          longer fits, or an unwritten slot, kept               timeout returns to ESTIMATE                     loss of lock before the first save
-          the receiver unlocked for ever
+          longer fits, or an unwritten slot, kept               timeout returns to ESTIMATE; a rolled-back set  loss of lock before the first save;
+          the receiver unlocked for ever                        is tried for one lock window without            test=outage, a step to a channel that the
+                                                                adaptation and replaced by a new seed when it   rolled-back set no longer fits (control
+                                                                gives no lock, since adapted it could lock      specification, section 3.1)
+                                                                with Y carrying no data
    S3     Before LOCK the bus carries no symbols and  high      A reply leaves in every state, marked by        test=config (STATUS polls through ALIGN
           sym_valid is 0, yet STATUS polls and setup            sym_type. Outside LOCK it has sym_valid 0 and   and ESTIMATE) and test=corereset (reads
           writes come in ALIGN and ESTIMATE, so a               bits 31:0 at zero, and the port stays closed    right after the release), with the reply
@@ -81,6 +85,26 @@ the last column also says what the named run does not show.
           synchronizer stage put the markers 10                                                                 and 9 at every alignment. The tenth word
           words apart                                                                                           needs metastability, which is not
                                                                                                                 simulated
+   T1     The first window of a tried set held 10     medium    The lock detector counts no misses in the 10    Loop unit bench against the model (lock 10
+          cycles (80 values) of the set it replaced;            cycles after the window that a load clears      cycles later after every load). No bench
+          after a burst of corrupted lanes, 25 of 60                                                            run repeats the burst cases
+          rolled-back sets that fit went to ESTIMATE
+          (model, 150-word bursts)
+   T2     ADAPT written to 1 in an ACQUIRE entered    low       None. ADAPT is sampled at the load, as the      State bench (rollback with the adaptation
+          with ADAPT 0 adapts a stale set at once,              interface specification states, and a host      off); no run of a later ADAPT write
+          with no trial                                         that loads with ADAPT 0 keeps control. Five
+                                                                model runs never locked on a wrong Y
+   T3     The transition table put lock and the       low       Table order follows the RTL: TAP_LOAD ahead     Documents only
+          tried set ahead of a TAP_LOAD completed in            of lock and of the tried set
+          the same cycle, the RTL the other way
+   T4     ADAPT cleared during a trial still ends it  low       Stated: a later ADAPT write neither starts      Documents only
+          in ESTIMATE, which the interface                      nor ends a trial
+          specification did not say
+   T5     An ACQUIRE_TIMEOUT of 1 to 4 units ends     low       Stated in the interface specification, section  Documents only
+          every trial before its window                         6
+   T6     A rejected set stays the newest valid       low       None, since the cost is one window of about     Documents only
+          slot, so a second loss of lock before the             270 cycles; stated in the control
+          next save tries it again                              specification, section 3.1
    M1     X has a noise-free symbol error floor at    high      None within the requirement: the band fills DC  Model runs in the datapath specification,
           2 samples per symbol (1e-2 at 16 taps),               to Nyquist and a short Hilbert FIR misses both  section 4.2; testbench X error-rate bound
           because the Hilbert phase error is scaled             ends. HILBERT_TAPS = 24 lowers the floor; the

@@ -293,8 +293,10 @@ STATUS.CARRIER_OK is 0.
 A set that is not a fresh seed, loaded by a rollback or by TAP_LOAD while CONTROL.ADAPT is 1, is held
 without adaptation until the first lock window after its load ends. If that window gives lock, the
 receiver enters LOCK. If not, it goes to ESTIMATE, so a set that no longer fits is replaced by a new
-seed. With CONTROL.ADAPT 0 the taps never adapt, and ACQUIRE ends in LOCK or at ACQUIRE_TIMEOUT as
-for a seed.
+seed. CONTROL.ADAPT is sampled at the load. With ADAPT 0 the set is not tried, the taps do not adapt
+until ADAPT is written to 1, and ACQUIRE ends in LOCK or at ACQUIRE_TIMEOUT as for a seed. The first
+lock window ends about 270 cycles after the load, so an ACQUIRE_TIMEOUT below 5 ends a trial by the
+timeout.
 
 An estimate takes 9,302 cycles, or 9,120 when the Y phase sum is too small. On a channel within the
 carrier condition and the supported rotation rate, ACQUIRE reaches LOCK within 4,000 cycles in the

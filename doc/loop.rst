@@ -307,7 +307,9 @@ A soft value is a miss when its distance is MISS_DISTANCE or more. The detector 
 eight values of every valid cycle over a window of 256 valid cycles (2,048 values). At the end of a
 window, lock is set when it was clear and the count is LOCK_LIMIT or less, and it is cleared with a
 one-cycle lock_lost pulse when it was set and the count is more than UNLOCK_LIMIT. tap_load clears lock
-without lock_lost and starts a new window, because every tap load puts the receiver into ACQUIRE. At the
+without lock_lost and starts a new window, because every tap load puts the receiver into ACQUIRE. The
+misses of the next 10 cycles are not counted, since they belong to symbols that met the previous set,
+so a window never mixes two sets. At the
 end of every window that no tap load cut, lock_checked is 1 for one cycle, together with the new lock.
 u_control uses it to judge a set that is not a fresh seed. The detector runs on every valid cycle in
 every state, so STATUS.LOCKED and EVENTS.LOCK_LOST can change outside ACQUIRE and LOCK.

@@ -173,6 +173,11 @@ this outline. The changes since the freeze are listed below.
    a272f25  the carrier condition no longer requires        a fully polarized carrier passed or
             V0 - M > 0                                      failed by rounding alone (datapath
                                                             specification, section 1.3)
+   6756f46  u_slicer counts no misses in the 10 cycles      the review's case T1: the first window
+            after the window that a tap load clears         of a rolled-back set held 80 values of
+                                                            the set it replaced, and rejected sets
+                                                            that fit (LMS loop specification,
+                                                            section 4.2)
    =======  ==============================================  =========================================
 
 Synthesis of that RTL in run 13 gave 117,351 cells and 15,817 um2 of cells in the scan netlist,
