@@ -86,10 +86,13 @@ the last column also says what the named run does not show.
           words apart                                                                                           needs metastability, which is not
                                                                                                                 simulated
    T1     The first window of a tried set held 10     medium    The lock detector counts no misses in the 10    Loop unit bench against the model (lock 10
-          cycles (80 values) of the set it replaced;            cycles after the window that a load clears      cycles later after every load). No bench
-          after a burst of corrupted lanes, 25 of 60                                                            run repeats the burst cases
-          rolled-back sets that fit went to ESTIMATE
-          (model, 150-word bursts)
+          cycles (80 values) of the set it replaced;            cycles after the window that a load clears      cycles later after every load); test=pdl,
+          after a burst of corrupted lanes, 25 of 60                                                            seven bursts of 60 to 300 words, each
+          rolled-back sets that fit went to ESTIMATE                                                            relocked on the rolled-back set within two
+          (model, 150-word bursts)                                                                              windows. A set that fits can still be
+                                                                                                                rejected when its own window holds more
+                                                                                                                than LOCK_LIMIT misses (129 to 132 in one
+                                                                                                                burst on the pdl channel)
    T2     ADAPT written to 1 in an ACQUIRE entered    low       None. ADAPT is sampled at the load, as the      State bench (rollback with the adaptation
           with ADAPT 0 adapts a stale set at once,              interface specification states, and a host      off); no run of a later ADAPT write
           with no trial                                         that loads with ADAPT 0 keeps control. Five

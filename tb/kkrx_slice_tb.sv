@@ -2535,6 +2535,79 @@ module kkrx_slice_tb;
     endtask
 
     // ==================================================================
+    // Short outages on an unchanged channel
+    // ==================================================================
+
+    // A rolled-back set is judged by the first lock window after its load. A set that fits is
+    // therefore back in LOCK within two windows of 256 valid cycles, and the 11 cycles of the
+    // detector, after the loss.
+    localparam int LOCK_WINDOW    = 256;
+    localparam int ROLLBACK_LIMIT = 2 * LOCK_WINDOW + 11;
+
+    // The burst starts the given number of cycles into a lock window, counted from the last
+    // entry to LOCK. A save just before it puts the adapted taps in the newest slot, and the
+    // next one is a whole SAVE_INTERVAL away, because a save during the burst would keep
+    // corrupted taps.
+    task automatic short_outage(input int words, input int phase);
+        logic [31:0] events;
+        string       what;
+        longint      loss;
+        longint      estimate_start;
+        longint      locked;
+        int          estimates;
+        int          acquires;
+
+        what = $sformatf("outage of %0d words at %0d", words, phase);
+        write_register(REG_SAVE_INTERVAL, 32'h1);
+        wait_save(400);
+        write_register(REG_SAVE_INTERVAL, SAVE_INTERVAL_RESET);
+        clear_events();
+
+        while ((cycle - entry_cycle) % LOCK_WINDOW != longint'(phase))
+            @(posedge slice_clk);
+        pause_checks();
+        corrupt_lanes(words);
+        wait_unlocked(UNLOCK_LIMIT, what);
+        loss = exit_cycle;
+        resume_checks();
+        if (valid_before)
+            return;
+
+        follow_to_lock(loss, LOCK_LIMIT, estimate_start, locked, estimates, acquires);
+        read_register(REG_EVENTS, events);
+        if (locked < 0) begin
+            fail($sformatf("%s: no lock with correct symbols within %0d cycles of the loss", what, LOCK_LIMIT));
+            return;
+        end
+        if (locked - loss > longint'(ROLLBACK_LIMIT))
+            fail($sformatf("%s: LOCK %0d cycles after the loss, expected within %0d", what, locked - loss,
+                           ROLLBACK_LIMIT));
+        if (estimates != 0)
+            fail($sformatf("%s: %0d estimates before LOCK, expected none", what, estimates));
+        if (!events[EVENT_LOCK_LOST] || !events[EVENT_ROLLBACK_DONE] || events[EVENT_TIMEOUT])
+            fail($sformatf("%s: EVENTS %h, expected LOCK_LOST and ROLLBACK_DONE without TIMEOUT", what, events));
+        note($sformatf("%s: LOCK %0d cycles after the loss, EVENTS %h", what, locked - loss, events));
+        set_yturn();
+    endtask
+
+    // Bursts up to about 180 words lie inside the window at whose end lock is lost. Longer ones
+    // start late in the window before, which keeps lock. Either way the last corrupted word
+    // arrives before the rolled-back set is loaded.
+    localparam int OUTAGES = 7;
+    localparam int OUTAGE_WORDS [OUTAGES] = '{60, 120, 180, 240, 300, 90, 150};
+    localparam int OUTAGE_PHASE [OUTAGES] = '{32,   0, 220, 192, 150, 64, 232};
+
+    task automatic short_outages();
+        reset_all(CHANNEL_PDL);
+        wait_sync(LOCK_LIMIT, "short outages");
+        set_yturn();
+        for (int index = 0; index < OUTAGES; index++)
+            short_outage(OUTAGE_WORDS[index], OUTAGE_PHASE[index]);
+        wait_cycles(LOCKED_WINDOW);
+        check_locked_status("after the short outages");
+    endtask
+
+    // ==================================================================
     // Channel changes
     // ==================================================================
 
@@ -2577,6 +2650,7 @@ module kkrx_slice_tb;
         first_lock("first lock, default ACQUIRE_TIMEOUT", ACQUIRE_TIMEOUT_RESET);
         first_lock("first lock, ACQUIRE_TIMEOUT 0", 32'h0);
         bare_carrier();
+        short_outages();
     endtask
 
     // Quarter turn on Y
