@@ -25,9 +25,17 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-# Hold is repaired with scan_en free, as in the tree stage.
+# The slew repair is routed in an incremental session of its own. With both repairs in one
+# session, the router stopped at the start of the setup repair of run 24 with GRT-0229, an edge
+# usage of 65535 (an underflow), after repair_design had buffered two nets.
 global_route -start_incremental
 repair_design -slew_margin $repair_slew_margin_pct -cap_margin $repair_cap_margin_pct
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
+# Hold is repaired with scan_en free, as in the tree stage.
+global_route -start_incremental
 repair_timing -setup -skip_gate_cloning -repair_tns 100 -setup_margin $setup_margin_ps
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin_ps
