@@ -126,7 +126,13 @@ from a register, because the reset reached cfg_ready through a gate (-362 ps in 
 and the second review's case S5). Its synthesis in run 13 gave 117,351 cells and 51.3% of the
 frozen core. A second change came for release 1.1: commit ed7762e clocks the tap store memory
 through a clock gate, since its view draws clock power on every edge (3.5 mW of release 1.0's
-power). The specification (section 6) lists both changes.
+power). After release 1.0, commits a272f25 and 6756f46 repaired three faults of the function
+(listed in the specification, section 6, each with a testbench case that fails on the RTL before
+it): steps computed with the previous tap set spoiled a new seed; a rolled-back set that no longer
+fit could lock with Y carrying no data, so such a set is now tried for one lock window without
+adaptation and replaced by a new seed when it does not lock, and the lock detector no longer
+counts the previous set's symbols in that window; and a fully polarized carrier passed or failed
+the carrier condition by rounding alone. The specification (section 6) lists every change.
 
 ## Tools
 
