@@ -124,14 +124,17 @@ wide margin.
 
 Two cases hold the receiver to the shorter ways that the interface specification states. From the start
 of ESTIMATE the first LOCK takes one estimate and one ACQUIRE, which is 13,302 cycles, and the limit
-adds a wide margin. After a channel change in LOCK the relock takes the loss of lock (at most 2,000
-cycles), ACQUIRE up to ACQUIRE_TIMEOUT at its reset value, one estimate with its overhead of 32 cycles
-and one ACQUIRE, 31,718 cycles in all.
+adds a wide margin.
 
-A rolled-back set is judged by the first lock window after its load, which ends about 270 cycles
-after the load (interface specification, section 6). A set that fits must therefore be back in LOCK
-within two windows of 256 cycles and the 11 cycles of the lock detector (loop specification, section
-4.2), 523 cycles after sym_valid falls.
+A rolled-back set is tried. It is held without adaptation and judged by the first lock window after
+its load, which ends about 270 cycles after the load (interface specification, section 6). The trial
+therefore ends within two windows of 256 cycles and the 11 cycles of the lock detector (loop
+specification, section 4.2), 523 cycles after sym_valid falls. A set that fits must be back in LOCK
+by then. A set that no longer fits must give ESTIMATE by then, and LOCK must follow after one estimate
+with its overhead of 32 cycles and one ACQUIRE, 13,857 cycles after sym_valid falls, with no TIMEOUT.
+While the set is tried, TAP0 and TAP8 must equal the taps of the newest slot and must not change.
+They are read once ROLLBACK_DONE is seen and again 200 cycles after sym_valid falls, followed by a
+STATUS read that must still show ACQUIRE.
 
 .. table:: Time limits of the testbench
 
@@ -142,8 +145,9 @@ within two windows of 256 cycles and the 11 cycles of the lock detector (loop sp
    loss of lock               2,000            sym_valid falls after a fault or a TAP_LOAD
    locked window              2,000            at the end of every run, for the X error rate
    first lock                 20,000           from the start of ESTIMATE, first locks of test=pdl
-   relock after a step        31,718           from the channel change, channel step of test=outage
-   relock after rollback      523              from the fall of sym_valid, short outages of test=pdl
+   relock after a step        13,857           from the fall of sym_valid, channel step of test=outage
+   end of a trial             523              from the fall of sym_valid to LOCK (short outages of
+                                               test=pdl) or to ESTIMATE (channel step)
    watchdog                   250,000          every run
    =========================  ===============  ======================================================
 
@@ -323,7 +327,8 @@ channel step to the outage run. These cases follow the last check of their run.
                            corrupted lane words in LOCK, each after a save. Each loses
                            lock and rolls back, and LOCK returns with correct symbols
                            within 523 cycles, with no ESTIMATE between (STATUS polled),
-                           LOCK_LOST and ROLLBACK_DONE set and no TIMEOUT
+                           LOCK_LOST and ROLLBACK_DONE set and no TIMEOUT. In each trial
+                           TAP0 and TAP8 equal the newest slot and hold
    test=yturn              lock on the quarter-turn channel with YTURN set by the          S1, R12
                            testbench, then each further YTURN value turning Y by one
                            quarter. With both slots valid and ROLLBACK 0, a rotation
@@ -339,10 +344,12 @@ channel step to the outage run. These cases follow the last check of their run.
                            reset of every domain at vector word 768, LOCK on the tilted
                            channel, a valid slot, and a step to the stepped channel
                            8,000 cycles into LOCK. Loss of lock with LOCK_LOST and
-                           ROLLBACK_DONE, then LOCK with correct symbols within 31,718
-                           cycles of the step, after at most one estimate and two
-                           ACQUIRE periods. Every symbol of every LOCK after the step is
-                           checked, and LOCK holds for 2,000 cycles
+                           ROLLBACK_DONE, TAP0 and TAP8 held as in the PDL run, ESTIMATE
+                           within 523 cycles and LOCK with correct symbols within 13,857
+                           cycles of the fall of sym_valid, after at most one estimate
+                           and two ACQUIRE periods and with no TIMEOUT. Every symbol of
+                           every LOCK after the step is checked, and LOCK holds for 2,000
+                           cycles
    test=rollback           two tap sets that differ in every tap store word take turns,    R8
                            saves are aimed at the loss of lock, and after each rollback
                            the taps equal one complete set and the newest valid slot,
@@ -419,7 +426,7 @@ bench_symbols_per_cycle. Its limit is 2.0.
 --------
 
 The runs were made by the signoff command (``--only design,bench,coverage,mutants``) on the RTL of
-commit d7a2478, in which cfg_ready comes from a register, with the testbench as it stands. The lock
+commit d7a2478, in which cfg_ready comes from a register, with the testbench as it then stood. The lock
 check was not part of that run. The bench was built with Verilator and the ASAP7 cell models of the
 installed platform. All twelve runs passed, with 3.9 s of processor time together against the aim of
 40 s. No run had a Y symbol error. The results of the runs are listed below.
@@ -516,7 +523,7 @@ exactly the same log as before. No run had a Y symbol error.
    test=rollback   pass     26,823    17,530  1.2e-2    0.42
    ==============  ======  =======  ========  ========  =======
 
-The signoff command (``--only design,bench``) then passed on the testbench as it stands, with 12 runs
+The signoff command (``--only design,bench``) then passed on the testbench as it then stood, with 12 runs
 against the limit of 12, 19 of 19 bench items and 8.2 s of simulation. The outcomes of the appended
 cases on the two revisions are listed below.
 
@@ -574,7 +581,7 @@ the short outages the PDL run prints the same lines as before on both revisions.
    test=rollback   pass     26,687    17,530  1.4e-2    0.56
    ==============  ======  =======  ========  ========  =======
 
-The signoff command (``--only design,bench``) then passed on the testbench as it stands, with 14 of 14
+The signoff command (``--only design,bench``) then passed on the testbench as it then stood, with 14 of 14
 design items, 19 of 19 bench items, 12 runs against the limit of 12 and 9.5 s of simulation. The
 bursts are listed below in their order, with the start counted in cycles from a window end. The
 relock is counted from the fall of sym_valid to its return.
@@ -613,36 +620,65 @@ eighth burst of 60 words at 240 cycles was rejected on 6756f46, because its firs
 misses (accepted with LOCK_LIMIT 132), and it was left out. A trial on this channel therefore rests on a
 margin of a few tens of misses, and a rejected set that fits costs one estimate.
 
-The coverage and mutant figures of section 4.2 were not taken again for the appended cases.
+The checks of the tried set (section 1.4) were added last, to the short outages and the channel step,
+and the bound of the channel step was lowered from 31,718 cycles after the step to 13,857 cycles after
+the fall of sym_valid. The twelve runs were made again in the same way on the RTL of commit bbbbf17,
+which equals that of 6756f46, and all twelve pass. Ten runs print the same lines as before. In the PDL
+run every relock still follows 275 cycles after the loss, and the run ends 3 cycles later (105,161
+cycles, 34,146 symbols, X rate 1.3e-2) because the STATUS polls fall differently. In the outage run
+the channel step loses lock 192 cycles after the step, ESTIMATE follows 284 cycles and LOCK 9,848
+cycles after the fall of sym_valid, with EVENTS 0x0000_0C00 (67,512 cycles, 32,294 symbols, X rate
+0.9e-2). In all eight trials TAP0 and TAP8 equal the newest slot and hold.
 
 4.2 Sign-off checks
 -------------------
 
-The function checks of the signoff command gave the results below, from the same run as the table
-of commit d7a2478 in section 4.1, before the cases of the PDL and outage runs were appended.
+The function checks of the signoff command (``--only design,bench,coverage,mutants``) were run on a
+copy of the tree with the RTL of commit bbbbf17 and the testbench as it stands. They gave the results
+below.
 
 .. table:: Sign-off function checks
 
-   ==========================  ==============================  ===================
-   Check                       Result                          Bar
-   ==========================  ==============================  ===================
-   design                      pass
+   ==========================  ==================================  ===================
+   Check                       Result                              Bar
+   ==========================  ==================================  ===================
+   design                      14 of 14 items, pass
    bench                       19 of 19 items, pass
-   rtl_simulation_s            3.9 s                           40 s
-   coverage, lines             99.2 %                          90 %
-   coverage, branches          99.2 %                          90 %
-   mutants, all modules        28 of 30 caught                 26
-   mutants, control logic      19 of 20 caught                 14
-   ==========================  ==============================  ===================
+   rtl_simulation_s            6.9 s                               40 s
+   coverage, lines             99.3 % (2,881 of 2,901)             90 %
+   coverage, branches          99.3 % (1,743 of 1,756)             90 %
+   mutants, all modules        28 of 30 caught (93.3 %)            85 %
+   mutants, control logic      19 of 20 caught (95.0 %)            70 %
+   ==========================  ==================================  ===================
 
-Both mutant bars are met. The signoff command set 12 drawn mutants aside by rule, because each changes
-only the idle pins of a RAM, unused reads or scan mode, and drew others in their place. The survivors
-are listed below. They are the same places as three survivors of the previous revision, for which the
-RTL was read. The first two change no output in any sequence that the specifications allow, so no test
-at the ports can see them, and the third changed no output in any run. The equivalence proof of the
-signoff command did not settle them, so they count as survivors. The mutant of the CHECK decode of
-u_stokes.u_normalize, a survivor of the previous revision, was set aside in this run without a proof.
-It changes only the clearing of a quotient that the division shifts out in full.
+The signoff command set 12 drawn mutants aside by rule, because each changes only the idle pins of a
+RAM, unused reads or order of words, or scan mode, and drew others in their place. Before the checks
+of the tried set, two more mutants of the receiver state machine survived on the same RTL. Both are
+now caught by the outage run, and the second also by the PDL run, with the lines below.
+
+.. table:: Mutants caught by the checks of the tried set
+
+   =====================================  ===============================================================
+   Mutant                                 Effect and first failing check
+   =====================================  ===============================================================
+   u_control, failed trial kept in        a set that fails its trial stays in ACQUIRE until
+   ACQUIRE (condition of the move to      ACQUIRE_TIMEOUT. In the channel step, ESTIMATE follows 16,391
+   ESTIMATE inverted)                     cycles and LOCK 26,214 cycles after the loss, with TIMEOUT
+   u_control, no set tried (trial         a rolled-back set adapts at once. TAP0 and TAP8 differ from the
+   never set)                             newest slot after ROLLBACK_DONE and move during the trial
+   =====================================  ===============================================================
+
+::
+
+   ERROR  cycle 81864  channel step: ESTIMATE 16391 cycles after the loss, expected at the end of the trial within 523
+   ERROR  cycle 81864  channel step: LOCK 26214 cycles after the loss, expected within 13857
+   ERROR  cycle 55838  channel step: TAP0 moved from 279a to 27a4 while the rolled-back set was tried
+   ERROR  cycle 102269  outage of 90 words at 64: TAP0 moved from 2782 to 2783 while the rolled-back set was tried
+
+The three survivors are listed below. They are the places that survived the previous revisions, and
+the RTL was read to find what they change. None of them changes an output in a sequence that the
+specifications allow, so no test at the ports can see them. The equivalence proof of the signoff
+command did not settle them, so they count as survivors.
 
 .. table:: Surviving mutants
 
@@ -650,18 +686,23 @@ It changes only the clearing of a quotient that the division shifts out in full.
    Place                                 Why no run sees it
    ====================================  =================================================================
    u_stokes, collecting not cleared      the block-done level to the normalizer stays high instead of
-                                         pulsing. It starts a second normalization only after an estimate
-                                         that failed the carrier condition, and the new start that the
-                                         state machine gives on that outcome aborts it
-   u_lms, reset value of the offset      the offset holds the wrong value for one cycle after the core
-                                         reset and is reloaded from the mean in every cycle after. No
-                                         valid history value arrives until the aligner and the
-                                         reconstruction have refilled, long after
-   u_align, settle count (control)       the aligner waits one cycle instead of four after align_start
-                                         before it searches. A window opened on a marker of the old
-                                         streams in the cycles gained ends in the wait for the delay
-                                         lines while the lanes are still restarting, and the search then
-                                         starts again on the new streams
+                                         pulsing. The normalizer starts only from idle. After an estimate
+                                         that meets the carrier condition, the phase block clears the
+                                         level before the normalizer is idle again. After one that fails
+                                         it, the estimate start that the state machine gives two cycles
+                                         later aborts the repeated run before it writes a seed or
+                                         CARRIER_OK
+   u_lms, reset value of the offset      the offset holds -1 instead of 0 for the first cycle after the
+                                         core reset and is reloaded from the mean in every cycle. No
+                                         history value is written in that cycle, because the arrival
+                                         register is also in reset
+   u_align, settle count (control)       the aligner searches from the second cycle after align_start
+                                         instead of the fifth. A marker of the old streams in the cycles
+                                         gained opens a window that the flush closes, or with all three
+                                         markers in one cycle a wait for the delay lines that ends before
+                                         the restarted buffers read. The search then runs on the new
+                                         streams as before. Only DESKEW inside ALIGN could read other
+                                         delays for a few cycles, and no value is specified for it there
    ====================================  =================================================================
 
 The runs above were made on the RTL only. The gate-level check of the signoff command ran in the

@@ -2356,10 +2356,13 @@ module kkrx_slice_tb;
     // ESTIMATE to LOCK.
     localparam int FIRST_LOCK_LIMIT = 20000;
 
-    // From a channel change in LOCK: the loss of lock, ACQUIRE on the rolled-back set up to
-    // ACQUIRE_TIMEOUT at its reset value, one estimate and one ACQUIRE.
-    localparam int REFIT_LIMIT = UNLOCK_LIMIT + 64 * int'(ACQUIRE_TIMEOUT_RESET) + ESTIMATE_CYCLES
-                               + ESTIMATE_OVERHEAD + 4000;
+    // A rolled-back set is judged by the first lock window after its load, which ends within two
+    // windows of 256 valid cycles and the 11 cycles of the detector after the loss. A set that
+    // fits is back in LOCK by then, and one that does not is followed by one estimate and one
+    // ACQUIRE, with no timeout.
+    localparam int LOCK_WINDOW    = 256;
+    localparam int ROLLBACK_LIMIT = 2 * LOCK_WINDOW + 11;
+    localparam int REFIT_LIMIT    = ROLLBACK_LIMIT + ESTIMATE_CYCLES + ESTIMATE_OVERHEAD + 4000;
 
     // STATUS is polled up to the next lock with correct symbols, counting the entries to ESTIMATE
     // and ACQUIRE on the way. A lock whose symbols match nothing ends the wait, because the
@@ -2390,6 +2393,56 @@ module kkrx_slice_tb;
         end
         if (syncs >= target)
             locked = entry_cycle;
+    endtask
+
+    // A tried set must be held as loaded. Taps 0 and 8, one per polarization, are compared with
+    // the newest slot once ROLLBACK_DONE is seen, and read again later in the same ACQUIRE. The
+    // second read ends before the first window after the load closes, about 270 cycles after it.
+    localparam int HELD_TAPS [2] = '{0, 8};
+    localparam int HELD_READ     = 200;
+
+    task automatic check_held_set(input longint loss, input string what);
+        logic [31:0] events;
+        logic [31:0] status;
+        logic [63:0] word;
+        logic [31:0] data;
+        logic [15:0] stored [2];
+        logic [15:0] loaded [2];
+        int          slot;
+
+        read_register(REG_EVENTS, events);
+        while (!events[EVENT_ROLLBACK_DONE] && cycle - loss < longint'(HELD_READ))
+            read_register(REG_EVENTS, events);
+        read_status(status);
+        slot = int'(status[STATUS_SLOT_NEWEST]);
+        if (!events[EVENT_ROLLBACK_DONE] || status[2:0] != STATE_ACQUIRE) begin
+            fail($sformatf("%s: EVENTS %h and STATUS %h after the loss, expected ROLLBACK_DONE in ACQUIRE", what,
+                           events, status));
+            return;
+        end
+
+        for (int index = 0; index < 2; index++) begin
+            read_register(REG_TAP0 + 12'(HELD_TAPS[index]), data);
+            loaded[index] = data[15:0];
+            read_tap_store(3 * slot + HELD_TAPS[index] / 4, word);
+            stored[index] = word[16 * (HELD_TAPS[index] % 4) +: 16];
+            if (loaded[index] != stored[index])
+                fail($sformatf("%s: TAP%0d reads %h after the rollback, expected %h from slot %0d", what,
+                               HELD_TAPS[index], loaded[index], stored[index], slot));
+        end
+
+        while (cycle - loss < longint'(HELD_READ))
+            @(posedge slice_clk);
+        for (int index = 0; index < 2; index++) begin
+            read_register(REG_TAP0 + 12'(HELD_TAPS[index]), data);
+            if (data[15:0] != loaded[index])
+                fail($sformatf("%s: TAP%0d moved from %h to %h while the rolled-back set was tried", what,
+                               HELD_TAPS[index], loaded[index], data[15:0]));
+        end
+        read_status(status);
+        if (status[2:0] != STATE_ACQUIRE)
+            fail($sformatf("%s: STATUS %h %0d cycles after the loss, expected the ACQUIRE of the trial", what,
+                           status, cycle - loss));
     endtask
 
     // ==================================================================
@@ -2474,12 +2527,14 @@ module kkrx_slice_tb;
     localparam int STEP_AFTER_LOCK = 8000;
     localparam int STEP_WORD       = 768;
 
-    // With a valid slot, the step loses lock and rolls back. The rolled-back set may fit, or
-    // ACQUIRE times out and a new seed follows. Every LOCK after the step is checked in full.
+    // With a valid slot, the step loses lock and rolls back. The rolled-back set may fit, or its
+    // trial fails at the end of the first window and a new seed follows. Every LOCK after the
+    // step is checked in full.
     task automatic channel_step();
         logic [31:0] status;
         logic [31:0] events;
         longint      step;
+        longint      loss;
         longint      estimate_start;
         longint      locked;
         int          estimates;
@@ -2503,13 +2558,15 @@ module kkrx_slice_tb;
         step = cycle;
         pause_checks();
         wait_unlocked(UNLOCK_LIMIT, "channel step");
+        loss = exit_cycle;
         note($sformatf("channel step: lock lost after %0d cycles", cycle - step));
         resume_checks();
 
-        follow_to_lock(step, REFIT_LIMIT, estimate_start, locked, estimates, acquires);
+        check_held_set(loss, "channel step");
+        follow_to_lock(loss, LOCK_LIMIT, estimate_start, locked, estimates, acquires);
         read_register(REG_EVENTS, events);
-        if (!events[EVENT_LOCK_LOST] || !events[EVENT_ROLLBACK_DONE])
-            fail($sformatf("channel step: EVENTS %h, expected LOCK_LOST and ROLLBACK_DONE", events));
+        if (!events[EVENT_LOCK_LOST] || !events[EVENT_ROLLBACK_DONE] || events[EVENT_TIMEOUT])
+            fail($sformatf("channel step: EVENTS %h, expected LOCK_LOST and ROLLBACK_DONE without TIMEOUT", events));
         if (locked < 0 && sync_state == SYNC_FAILED) begin
             read_status(status);
             fail($sformatf("channel step: LOCK %0d cycles after the step with symbols that match nothing sent, STATUS %h",
@@ -2517,14 +2574,22 @@ module kkrx_slice_tb;
             return;
         end
         if (locked < 0) begin
-            fail($sformatf("channel step: no lock with correct symbols within %0d cycles of the step", REFIT_LIMIT));
+            fail($sformatf("channel step: no lock with correct symbols within %0d cycles of the loss", LOCK_LIMIT));
             return;
         end
+        if (locked - loss > longint'(REFIT_LIMIT))
+            fail($sformatf("channel step: LOCK %0d cycles after the loss, expected within %0d", locked - loss,
+                           REFIT_LIMIT));
+        if (estimates > 0 && estimate_start - loss > longint'(ROLLBACK_LIMIT))
+            fail($sformatf("channel step: ESTIMATE %0d cycles after the loss, expected at the end of the trial within %0d",
+                           estimate_start - loss, ROLLBACK_LIMIT));
         if (estimates > 1 || acquires > 2)
             fail($sformatf("channel step: %0d estimates and %0d ACQUIRE periods before LOCK, expected at most 1 and 2",
                            estimates, acquires));
-        note($sformatf("channel step: LOCK %0d cycles after the step, %0d estimates, EVENTS %h", locked - step,
+        note($sformatf("channel step: LOCK %0d cycles after the loss, %0d estimates, EVENTS %h", locked - loss,
                        estimates, events));
+        if (estimates > 0)
+            note($sformatf("channel step: ESTIMATE %0d cycles after the loss", estimate_start - loss));
 
         set_yturn();
         start_exits = lock_exits;
@@ -2537,12 +2602,6 @@ module kkrx_slice_tb;
     // ==================================================================
     // Short outages on an unchanged channel
     // ==================================================================
-
-    // A rolled-back set is judged by the first lock window after its load. A set that fits is
-    // therefore back in LOCK within two windows of 256 valid cycles, and the 11 cycles of the
-    // detector, after the loss.
-    localparam int LOCK_WINDOW    = 256;
-    localparam int ROLLBACK_LIMIT = 2 * LOCK_WINDOW + 11;
 
     // The burst starts the given number of cycles into a lock window, counted from the last
     // entry to LOCK. A save just before it puts the adapted taps in the newest slot, and the
@@ -2573,6 +2632,7 @@ module kkrx_slice_tb;
         if (valid_before)
             return;
 
+        check_held_set(loss, what);
         follow_to_lock(loss, LOCK_LIMIT, estimate_start, locked, estimates, acquires);
         read_register(REG_EVENTS, events);
         if (locked < 0) begin
