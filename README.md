@@ -108,6 +108,15 @@ clock trim had not swapped, and its goals check passed (power_mw within 91.8 mW,
 read). Release 1.1 is therefore not made, its views are not committed, and the figures of the
 table above remain those of release 1.0.
 
+Run 24 (runs/19-run-24.rst) lays out the repaired RTL of commit 6756f46 from a clean clone, with
+two faults of the flow fixed on the way (a scan band edge that left a synchronizer first stage
+alone in a run, and an underflow of the global router's incremental usage count). It routed with
+no overflow and no marker, but after detailed routing it missed setup at SS by 22.2 ps, in the same
+two groups that bound runs 21 and 23 (the carrier removal and soft value of u_mimo, and the
+running mean of u_lms), and the routed ECO's register flavour step brought that to -8.4 ps. The
+repaired RTL is therefore not yet signed off in layout, and release 1.1 is not made; the figures
+of the table above remain those of release 1.0, whose RTL lacks the three repairs.
+
 Release 1.0 stays buildable: `git checkout 112500e` and `make signoff` from an empty build folder
 rebuild it, as run 16 did, with SIGNOFF PASS and the figures of run 15 to the digit.
 
