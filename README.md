@@ -18,8 +18,10 @@ command from a clean checkout of commit fd08922 (RTL of commit d7a2478), with an
 the release sign-off then ran on the same build at commit 112500e, whose only changes after
 fd08922 are the committed views of run 15, the emptied pending list, runs/signoff.csv, the new
 `make view-summary` script and documents; no stage's inputs changed, and no stage reran.
-The slice is implemented flat, as one level, so its timing is flat. The design is
-**signed off**: the release sign-off ended in SIGNOFF PASS with nothing open (see Status).
+The slice is implemented flat, as one level, so its timing is flat. Release 1.0 is **signed
+off**: its release sign-off ended in SIGNOFF PASS with nothing open (see Status). The RTL of this
+commit, which adds the repairs of commits a272f25 and 6756f46, is **not signed off**: its layout,
+run 24, missed setup at SS by 8.4 ps after the routed ECO, and the table does not describe it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -135,13 +137,9 @@ from a register, because the reset reached cfg_ready through a gate (-362 ps in 
 and the second review's case S5). Its synthesis in run 13 gave 117,351 cells and 51.3% of the
 frozen core. A second change came for release 1.1: commit ed7762e clocks the tap store memory
 through a clock gate, since its view draws clock power on every edge (3.5 mW of release 1.0's
-power). After release 1.0, commits a272f25 and 6756f46 repaired three faults of the function
-(listed in the specification, section 6, each with a testbench case that fails on the RTL before
-it): steps computed with the previous tap set spoiled a new seed; a rolled-back set that no longer
-fit could lock with Y carrying no data, so such a set is now tried for one lock window without
-adaptation and replaced by a new seed when it does not lock, and the lock detector no longer
-counts the previous set's symbols in that window; and a fully polarized carrier passed or failed
-the carrier condition by rounding alone. The specification (section 6) lists every change.
+power). Commits a272f25 and 6756f46 changed the RTL after release 1.0 for three faults of the
+function, each with a testbench case. The specification (section 6) lists every change with its
+reason.
 
 ## Tools
 
