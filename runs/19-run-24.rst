@@ -75,10 +75,51 @@ u_lms.mean[2][15] to [17] (LVT to SLVT), which took the worst setup from -22.2 t
    clock trim                                          47.3 ps of skew, nothing swapped
    register flavour, hold      -22.2       7.1         152 and 4 registers slower in two rounds
    register flavour, setup     -8.4        7.1         24 and 3 registers faster in two rounds
+   threshold recovery          -8.2        8.2         5,654 swaps kept: 555 SLVT to LVT, 1,306
+                                                       SLVT to RVT, 3,793 LVT to RVT; 1,244 s,
+                                                       36.3 GB
+   clock slew guard                                    nothing swapped; the one sink above 58 ps
+                                                       at TT is u_tapstore.u_ram.u_sram/clk
+                                                       (79.0 ps), driven by its clock gate
    ==========================  ==========  ==========  ============================================
+
+The stage's report (route_eco.rpt), in ps:
+
+.. table:: Routed ECO of run 24
+
+   ======  =====  ======  =========  =========  ========  ==========
+   Phase   Mode   Corner  Setup WNS  Setup TNS  Hold WNS  Slew viol.
+   ======  =====  ======  =========  =========  ========  ==========
+   before  func   SS      -22.2      -111.1     14.2      0
+   before  func   FF      212.9      0.0        5.6       0
+   after   func   SS      -8.2       -21.3      14.1      11
+   after   func   FF      212.8      0.0        8.2       0
+   before  shift  FF                            7.1       0
+   after   shift  FF                            8.2       0
+   ======  =====  ======  =========  =========  ========  ==========
+
+After the ECO the core_clk sinks were unchanged, hold at FF was +8.2 ps in both modes and the
+memory pins +11.4 ps (func) and +18.3 ps (shift), and the stage took 2,346 s at 38.2 GB at its
+peak. The 11 slew misses at SS after the ECO against the library limits were not read further.
 
 Run 23 reached +5.2 ps at the same point from -0.5 ps after routing. The groups are those of
 runs 21 and 23, but placement and tree put them 13 to 22 ps lower this time: the carrier removal
 and soft value of u_mimo (carrier_offset to soft_data, one stage of the loop) and the running mean
 of u_lms (a four-operand add of 18 bits), both with launch and capture registers on different taps,
 which share only the trunk, so the 5% derate applies to most of both clock paths.
+
+A setup skew step was tried on the routed ECO's database in a session of its own: the clock buffer
+of each register that captures a path below 12 ps took the next slower flavour and that of each
+launching register the next faster, within the trim's floors. It took the worst setup from -8.2 to
+-6.6 ps and the total from -21.3 to -13.0 ps. The leaf of soft_data[24] to [28]
+(clkbuf_leaf_37_clock_tap7) went back, because soft_data[28] both captures the worst path and
+launches a path that falls as far when its edge comes later, so the carrier removal and the stage
+after it are both short of time and no clock move serves both. The step was not kept in the flow.
+
+3. Open
+=======
+
+The repaired RTL is not signed off in layout. The two groups need margin in the logic itself, in the
+RTL or in synthesis, since run 24 used up what flavours and clock moves give; the setup that run 23
+had there came from where placement put their registers. The sign-off inside ``make signoff`` was
+still running when this record was written.

@@ -41,7 +41,7 @@ iteration.
    21   0d5f225  24    gds            0.5       0.00      2.8        0         0      34,504      117,069  12.1%
    22   743105f  24    route_eco      -10.6     -0.08     10.6       0         0      34,504      117,069  12.1%
    23   e7c4b1d  24    route_eco      5.2       0.00      7.1        0         0      34,504      117,069  12.1%
-   24   6756f46  24    route_eco      -8.4                7.1        0         0      34,504      117,983  10.9%
+   24   6756f46  24    route_eco      -8.2      -0.02     8.2        0         0      34,504      117,983  10.9%
    ===  =======  ====  =============  ========  ========  =========  ========  =====  ==========  =======  =====
 
 The cells are those after synthesis for runs that stop there, and those after placement without
@@ -75,7 +75,7 @@ taps otherwise. Hold was not reported before run 06. The records are:
   that capture misses
 - 18-power-run-23.rst: power attempt 5, run 21's stages with a clock trim and a register flavour step
   in the routed ECO (run 23, recorded before its sign-off)
-- 19-run-24.rst: layout of the repaired RTL (run 24), setup -8.4 ps at SS after the routed ECO
+- 19-run-24.rst: layout of the repaired RTL (run 24), setup -8.2 ps at SS after the routed ECO
 
 Run 11 is a trial of the clock tree and global routing stages on the placed database of run 10,
 with the old chain order, and its slack is that of two scan_in paths. Run 12 rebuilt everything;

@@ -21,7 +21,7 @@ fd08922 are the committed views of run 15, the emptied pending list, runs/signof
 The slice is implemented flat, as one level, so its timing is flat. Release 1.0 is **signed
 off**: its release sign-off ended in SIGNOFF PASS with nothing open (see Status). The RTL of this
 commit, which adds the repairs of commits a272f25 and 6756f46, is **not signed off**: its layout,
-run 24, missed setup at SS by 8.4 ps after the routed ECO, and the table does not describe it.
+run 24, missed setup at SS by 8.2 ps after the routed ECO, and the table does not describe it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -115,7 +115,7 @@ two faults of the flow fixed on the way (a scan band edge that left a synchroniz
 alone in a run, and an underflow of the global router's incremental usage count). It routed with
 no overflow and no marker, but after detailed routing it missed setup at SS by 22.2 ps, in the same
 two groups that bound runs 21 and 23 (the carrier removal and soft value of u_mimo, and the
-running mean of u_lms), and the routed ECO's register flavour step brought that to -8.4 ps. The
+running mean of u_lms), and the routed ECO brought that to -8.2 ps. The
 repaired RTL is therefore not yet signed off in layout, and release 1.1 is not made; the figures
 of the table above remain those of release 1.0, whose RTL lacks the three repairs.
 
