@@ -7,6 +7,7 @@
   "rtl/kkrx_clock_gate.sv",
   "rtl/kkrx_clock_mux.sv",
   "rtl/kkrx_config.sv",
+  "rtl/kkrx_countdown.sv",
   "rtl/kkrx_deskew.sv",
   "rtl/kkrx_framer.sv",
   "rtl/kkrx_gray.sv",

@@ -33,7 +33,7 @@ else
     command -v verilator > /dev/null || fail "verilator is not on PATH"
     sources=(tests/unit/loop/latency_tb.sv)
     for module in kkrx_mimo kkrx_mimo_dot kkrx_mimo_rotate kkrx_mimo_scale \
-                  kkrx_slicer kkrx_lms kkrx_lms_gradient kkrx_hist_ram; do
+                  kkrx_slicer kkrx_lms kkrx_lms_gradient kkrx_hist_ram kkrx_countdown; do
         sources+=("rtl/$module.sv")
     done
     sources+=(tb/models/fakeregfile_64x64.v)

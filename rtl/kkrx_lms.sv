@@ -291,19 +291,16 @@ module kkrx_lms (
     // u_mimo two cycles after the load and a symbol's step arrives 11 cycles
     // after it. Those steps are dropped, so that a seed is never spoiled by
     // the gradients of the set that it replaces.
-    localparam int STALE_CYCLES = 13;
+    logic stale;
 
-    logic [3:0] stale_count;
-
-    always_ff @(posedge core_clk) begin
-        if (!rst_n) begin
-            stale_count <= '0;
-        end else if (tap_load) begin
-            stale_count <= 4'(STALE_CYCLES);
-        end else if (stale_count != 4'd0) begin
-            stale_count <= stale_count - 4'd1;
-        end
-    end
+    kkrx_countdown #(
+        .CYCLES (13)
+    ) u_stale (
+        .clk   (core_clk),
+        .rst_n (rst_n),
+        .start (tap_load),
+        .busy  (stale)
+    );
 
     always_comb begin
         for (int t = 0; t < 12; t++) begin
@@ -328,7 +325,7 @@ module kkrx_lms (
                 accumulator[t] <= '0;
             end else if (tap_load) begin
                 accumulator[t] <= {tap_load_value[16*t +: 16], {EXTRA_BITS{1'b0}}};
-            end else if (adapt && gradient_valid && stale_count == 4'd0) begin
+            end else if (adapt && gradient_valid && !stale) begin
                 accumulator[t] <= limited[t];
             end
         end

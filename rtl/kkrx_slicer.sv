@@ -174,23 +174,20 @@ module kkrx_slicer (
     // because they belong to symbols that met the previous set: the new set
     // is in use two cycles after the load, and a symbol's misses are counted
     // 9 cycles after it enters the MIMO. A count never mixes two tap sets.
-    localparam int STALE_CYCLES = 10;
-
     logic [7:0]  window_count;
     logic [11:0] miss_count;
     logic        window_done;
     logic [11:0] window_total;
-    logic [3:0]  stale_count;
+    logic        stale;
 
-    always_ff @(posedge core_clk) begin
-        if (!rst_n) begin
-            stale_count <= '0;
-        end else if (tap_load) begin
-            stale_count <= 4'(STALE_CYCLES);
-        end else if (stale_count != 4'd0) begin
-            stale_count <= stale_count - 4'd1;
-        end
-    end
+    kkrx_countdown #(
+        .CYCLES (10)
+    ) u_stale (
+        .clk   (core_clk),
+        .rst_n (rst_n),
+        .start (tap_load),
+        .busy  (stale)
+    );
 
     always_ff @(posedge core_clk) begin
         if (!rst_n) begin
@@ -200,7 +197,7 @@ module kkrx_slicer (
             window_total <= '0;
         end else begin
             window_done <= 1'b0;
-            if (tap_load || stale_count != 4'd0) begin
+            if (tap_load || stale) begin
                 window_count <= '0;
                 miss_count <= '0;
             end else if (count_valid) begin

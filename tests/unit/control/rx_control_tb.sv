@@ -155,6 +155,15 @@ module rx_control_tb;
         wait_state(LOCK, 6, "ACQUIRE to LOCK");
     endtask
 
+    // From ESTIMATE through a seed to LOCK, then a few cycles in LOCK
+    task automatic relock(input string name);
+        locked = 1'b1;
+        repeat (4) step();
+        pulse(seed_valid);
+        wait_state(LOCK, 8, name);
+        repeat (4) step();
+    endtask
+
     // ------------------------------------------------------------------
     // Tests
     // ------------------------------------------------------------------
@@ -219,11 +228,7 @@ module rx_control_tb;
         check(state == ESTIMATE && rollbacks == 0, "no valid slot, no rollback");
 
         // loss of lock with a valid slot
-        locked = 1'b1;
-        repeat (4) step();
-        pulse(seed_valid);
-        wait_state(LOCK, 8, "back to LOCK");
-        repeat (4) step();
+        relock("back to LOCK");
         slot_valid = 2'b10;
         slot_newest = 1'b1;
         locked = 1'b0;
@@ -238,11 +243,7 @@ module rx_control_tb;
         // the newest slot invalid means no rollback
         slot_valid = 2'b01;
         slot_newest = 1'b1;
-        locked = 1'b1;
-        repeat (4) step();
-        pulse(seed_valid);
-        wait_state(LOCK, 8, "LOCK again");
-        repeat (4) step();
+        relock("LOCK again");
         locked = 1'b0;
         pulse(lock_lost);
         step();
@@ -251,11 +252,7 @@ module rx_control_tb;
         // ROLLBACK cleared
         slot_valid = 2'b11;
         rollback_enable = 1'b0;
-        locked = 1'b1;
-        repeat (4) step();
-        pulse(seed_valid);
-        wait_state(LOCK, 8, "LOCK with rollback off");
-        repeat (4) step();
+        relock("LOCK with rollback off");
         locked = 1'b0;
         pulse(lock_lost);
         step();
@@ -263,11 +260,7 @@ module rx_control_tb;
         rollback_enable = 1'b1;
 
         // TAP_LOAD in LOCK moves to ACQUIRE
-        locked = 1'b1;
-        repeat (4) step();
-        pulse(seed_valid);
-        wait_state(LOCK, 8, "LOCK before TAP_LOAD");
-        repeat (4) step();
+        relock("LOCK before TAP_LOAD");
         pulse(host_loaded);
         locked = 1'b0;
         check(state == ACQUIRE, "TAP_LOAD moves LOCK to ACQUIRE");
@@ -309,11 +302,7 @@ module rx_control_tb;
         check(state == ESTIMATE && timeouts == 0, "rolled-back set without lock replaced by a seed");
 
         // rolled-back set that locks in its first window
-        locked = 1'b1;
-        repeat (4) step();
-        pulse(seed_valid);
-        wait_state(LOCK, 8, "LOCK before a fitting rollback");
-        repeat (4) step();
+        relock("LOCK before a fitting rollback");
         locked = 1'b0;
         pulse(lock_lost);
         step();
@@ -342,11 +331,7 @@ module rx_control_tb;
         // with the adaptation off, a rolled-back set waits for lock or the timeout
         adapt = 1'b0;
         acquire_timeout = 16'd2;
-        locked = 1'b1;
-        repeat (4) step();
-        pulse(seed_valid);
-        wait_state(LOCK, 8, "LOCK with the adaptation off");
-        repeat (4) step();
+        relock("LOCK with the adaptation off");
         locked = 1'b0;
         pulse(lock_lost);
         step();

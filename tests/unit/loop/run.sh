@@ -12,7 +12,7 @@ mkdir -p "$build"
 
 rtl=()
 for module in kkrx_mimo kkrx_mimo_dot kkrx_mimo_rotate kkrx_mimo_scale \
-              kkrx_slicer kkrx_lms kkrx_lms_gradient kkrx_hist_ram; do
+              kkrx_slicer kkrx_lms kkrx_lms_gradient kkrx_hist_ram kkrx_countdown; do
     rtl+=("$root/rtl/$module.sv")
 done
 rtl+=("$root/tb/models/fakeregfile_64x64.v")
