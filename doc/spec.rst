@@ -178,6 +178,9 @@ this outline. The changes since the freeze are listed below.
                                                             the set it replaced, and rejected sets
                                                             that fit (LMS loop specification,
                                                             section 4.2)
+   92e151b  the two load countdowns of u_lms and u_slicer   the same counter written twice; no
+            are one module, kkrx_countdown                  change of behaviour (loop unit bench
+                                                            against the model, testbench)
    =======  ==============================================  =========================================
 
 Synthesis of that RTL in run 13 gave 117,351 cells and 15,817 um2 of cells in the scan netlist,
