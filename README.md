@@ -137,9 +137,9 @@ from a register, because the reset reached cfg_ready through a gate (-362 ps in 
 and the second review's case S5). Its synthesis in run 13 gave 117,351 cells and 51.3% of the
 frozen core. A second change came for release 1.1: commit ed7762e clocks the tap store memory
 through a clock gate, since its view draws clock power on every edge (3.5 mW of release 1.0's
-power). Commits a272f25, 6756f46 and 92e151b changed the RTL after release 1.0 for three faults of the
-function, each with a testbench case. The specification (section 6) lists every change with its
-reason.
+power). Commits a272f25 and 6756f46 changed the RTL after release 1.0 for three faults of the
+function, each with a testbench case, and 92e151b made their two identical counters one module.
+The specification (section 6) lists every change with its reason.
 
 ## Tools
 
