@@ -725,6 +725,14 @@ its own on that database, with SS and FF, the trim made eight of those leaves RV
 leaf SLVT, and the core_clk sinks then lay between 242.4 and 293.0 ps (50.6 ps), with the worst
 setup unchanged (+0.5 ps) and the worst hold from +2.8 to +4.4 ps.
 
+Before it, a slew repair reads the pins above their slew limit at every loaded corner, and the cell
+that drives each one takes the next faster flavour, which drives the same wire harder. A cell goes
+back when its own hold, the hold of the paths it launches or that of a pin driving it falls below
+7 ps and below its value before, and route_eco_slew_repair.rpt lists the swaps and any driver still
+over. In run 24 the register step had made error[27] RVT, and its net then had 11 pins above
+320 ps at SS, which failed the sign-off's electrical check; on that routed ECO's database the repair
+made it LVT again, with no pin left over and the worst setup and hold unchanged (-8.2 and +8.2 ps).
+
 The last step is a clock slew guard, after the recovery, since every step before it may change the
 loads or the flavour of a clock buffer. The specification limits the clock slew to 60 ps at the
 typical corner, and run 23's sign-off read 60.163 ps at u_capture.ram_write_data1[2]/CLK, below a

@@ -187,6 +187,20 @@ if {!$eco_reroute} {
     close $recover_file
     step_done recover_thresholds
 
+    # Slew repair (doc/flow.rst, section 8): drivers of pins above their slew limit, made slower
+    # by the register or recovery steps, take a faster flavour again.
+    lassign [vt_slew_repair $vt_register_hold_floor_ps] slew_fixed slew_left
+    set fixed_file [open $out/route_eco_slew_repair.rpt w]
+    puts $fixed_file "# flow/vt_recover.tcl: slew repair by flavour in the routed ECO, hold floor\
+        $vt_register_hold_floor_ps ps"
+    dict for {name old} $slew_fixed {
+        puts $fixed_file [format "%-60s %-24s -> %s" $name $old [[[$block findInst $name] getMaster] getName]]
+    }
+    foreach name $slew_left { puts $fixed_file "left $name" }
+    puts $fixed_file [format "total %d, drivers still over %d" [dict size $slew_fixed] [llength $slew_left]]
+    close $fixed_file
+    step_done slew_repair
+
     # Clock slew guard (doc/flow.rst, section 8): the buffers that drive clock sinks above the guard
     # at the typical corner take a faster flavour, after every other swap has been made.
     lassign [vt_clock_slew $clock_slew_corner $clock_slew_guard_ps $eco_setup_margin_ps \

@@ -231,6 +231,56 @@ proc vt_round {setup_floor hold_floor step_ps} {
     return $swapped
 }
 
+# Slew repair by flavour (doc/flow.rst, section 8): a cell that drives a pin above its slew limit
+# at any loaded corner takes the next faster flavour, which drives the same wire harder, and goes
+# back when its own hold or that of a pin driving it falls below the floor and below its value
+# before. Returns the swaps kept, name to old master, and the drivers still over.
+proc vt_slew_repair {hold_floor} {
+    set block [ord::get_db_block]
+    vt_timer_cells
+    set swapped {}
+    set before {}
+    foreach name [vt_slew_drivers] {
+        set old [[[$block findInst $name] getMaster] getName]
+        set new [vt_faster $old]
+        if {$new eq "" || [[ord::get_db] findMaster $new] eq "NULL"} continue
+        dict set before $name [vt_register_slacks [dict get $::vt_cells $name]]
+        vt_swap $name $new
+        dict set swapped $name $old
+    }
+    vt_parasitics
+    set back {}
+    dict for {name old} $swapped {
+        lassign [dict get $before $name] setup0 hold0 launch0 driver_setup0 driver_hold0
+        lassign [vt_register_slacks [dict get $::vt_cells $name]] setup hold launch driver_setup driver_hold
+        if {[vt_below $hold $hold0 $hold_floor] || [vt_below $launch $launch0 $hold_floor] ||
+            [vt_below $driver_hold $driver_hold0 $hold_floor]} {
+            lappend back $name
+        }
+    }
+    if {[llength $back]} { vt_send_back swapped $back }
+    return [list $swapped [vt_slew_drivers]]
+}
+
+# Database names of the cells that drive a pin above its slew limit at any loaded corner
+proc vt_slew_drivers {} {
+    set names {}
+    foreach corner $::corners {
+        sta::redirect_string_begin
+        report_check_types -max_slew -violators -scenes $corner
+        foreach line [split [sta::redirect_string_end] "\n"] {
+            if {![regexp {^\s*(\S+)\s.*\(VIOLATED\)} $line -> pin_name]} continue
+            set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+            if {![llength $pin]} { error "vt_slew_drivers: $pin_name is not found by the timer" }
+            foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+                set name [vt_path_cell $driver]
+                if {$name ne ""} { dict set names $name 1 }
+            }
+        }
+    }
+    return [dict keys $names]
+}
+
 # Slacks of a register in ps: worst setup over its signal pins, worst hold at its data pins and at
 # its outputs (the paths that it launches), and worst setup and hold at the pins driving it. Pins
 # without a constrained path (a scan enable held by case analysis) are passed over, and a kind
