@@ -116,10 +116,35 @@ launching register the next faster, within the trim's floors. It took the worst 
 launches a path that falls as far when its edge comes later, so the carrier removal and the stage
 after it are both short of time and no clock move serves both. The step was not kept in the flow.
 
-3. Open
+3. Sign-off
+===========
+
+The sign-off inside ``make signoff`` ended::
+
+   SIGNOFF FAIL kkrx_slice (not signed off): 27 passed; failed: slack, electrical, rebuilt, record;
+   not applicable: frozen, antenna, levels
+   fail setup/func/SS: -0.008221 ns (at least 0), u_mimo.g_slot[1].fine[51]/QN to soft_data[28]/D;
+   5 of 27993 endpoints miss, by 0.02131 ns in all
+   fail slew/func/SS: 11 pins over; worst place30261/A 0.3308 ns (at most 0.32), _168069_/A2
+   0.3283 ns (at most 0.32)
+   fail excepted_endpoints: 6800, recorded as 6778 (within 0.02)
+   fail power_mw: 90.984, recorded as 102.06 (within 2.04)
+
+The setup miss is the routed ECO's -8.2 ps to the digit. The slew miss lies on the net of
+error[27], which the register step had made RVT for hold; the slew repair of the routed ECO now
+takes such a driver back (Implementation flow, section 8). rebuilt and record compare with release
+1.0's committed views and recorded figures, as before any release; the 22 more excepted endpoints
+come from the added registers of the repairs under the existing exceptions, and were not traced one
+by one. The clocks check passed, with
+the clock slew guard's one sink above 58 ps at TT (the tap store memory's clock pin, 79.0 ps)
+inside its limit, and so did power, ir, drc, lvs, equiv, gatesim, crossings, mutants, coverage and
+the rest. The goals check passed: power_mw is 90.984 mW, 10.9% below release 1.0's 102.06 mW, with
+the release 1.0 workload, corner and macro figures.
+
+4. Open
 =======
 
 The repaired RTL is not signed off in layout. The two groups need margin in the logic itself, in the
 RTL or in synthesis, since run 24 used up what flavours and clock moves give; the setup that run 23
-had there came from where placement put their registers. The sign-off inside ``make signoff`` was
-still running when this record was written.
+had there came from where placement put their registers. The project's own checks that
+``make signoff`` runs after the sign-off were not read for this record.

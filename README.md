@@ -117,7 +117,11 @@ no overflow and no marker, but after detailed routing it missed setup at SS by 2
 two groups that bound runs 21 and 23 (the carrier removal and soft value of u_mimo, and the
 running mean of u_lms), and the routed ECO brought that to -8.2 ps. The
 repaired RTL is therefore not yet signed off in layout, and release 1.1 is not made; the figures
-of the table above remain those of release 1.0, whose RTL lacks the three repairs.
+of the table above remain those of release 1.0, whose RTL lacks the three repairs. Its sign-off
+failed on that setup miss, on 11 pins above the slew limit at SS on one net (whose driver the
+routed ECO had made slower for hold, which its new slew repair undoes), and on the comparisons with
+release 1.0; every other check passed, and its power was 90.984 mW, within the 91.8 mW of
+release 1.1.
 
 Release 1.0 stays buildable: `git checkout 112500e` and `make signoff` from an empty build folder
 rebuild it, as run 16 did, with SIGNOFF PASS and the figures of run 15 to the digit.
