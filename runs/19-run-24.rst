@@ -133,9 +133,8 @@ The sign-off inside ``make signoff`` ended::
 The setup miss is the routed ECO's -8.2 ps to the digit. The slew miss lies on the net of
 error[27], which the register step had made RVT for hold; the slew repair of the routed ECO now
 takes such a driver back (Implementation flow, section 8). rebuilt and record compare with release
-1.0's committed views and recorded figures, as before any release; the 22 more excepted endpoints
-come from the added registers of the repairs under the existing exceptions, and were not traced one
-by one. The clocks check passed, with
+1.0's committed views and recorded figures, as before any release. The 22 excepted endpoints more
+than recorded were not traced. The clocks check passed, with
 the clock slew guard's one sink above 58 ps at TT (the tap store memory's clock pin, 79.0 ps)
 inside its limit, and so did power, ir, drc, lvs, equiv, gatesim, crossings, mutants, coverage and
 the rest. The goals check passed: power_mw is 90.984 mW, 10.9% below release 1.0's 102.06 mW, with
