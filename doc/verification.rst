@@ -675,8 +675,10 @@ now caught by the outage run, and the second also by the PDL run, with the lines
    ERROR  cycle 55838  channel step: TAP0 moved from 279a to 27a4 while the rolled-back set was tried
    ERROR  cycle 102269  outage of 90 words at 64: TAP0 moved from 2782 to 2783 while the rolled-back set was tried
 
-The three survivors are listed below. They are the places that survived the previous revisions, and
-the RTL was read to find what they change. None of them changes an output in a sequence that the
+The four survivors are listed below. Three of them are the places that survived the previous
+revisions. The mutant of the quotient in u_stokes was first drawn when the same check ran on the RTL
+of commit 59801d2, which differs from bbbbf17 only in u_lms, u_slicer and the new kkrx_countdown. The
+RTL was read to find what they change. None of them changes an output in a sequence that the
 specifications allow, so no test at the ports can see them. The equivalence proof of the signoff
 command did not settle them, so they count as survivors.
 
@@ -696,6 +698,14 @@ command did not settle them, so they count as survivors.
                                          core reset and is reloaded from the mean in every cycle. No
                                          history value is written in that cycle, because the arrival
                                          register is also in reset
+   u_stokes, quotient not cleared        the decode of CHECK in the logic of the quotient matches no
+                                         state, because CHECK is code 3 and the stuck bit is 0 in it.
+                                         CHECK still loads the divider but leaves the last result in
+                                         the quotient. FINISH and the states of the next estimate up to
+                                         CHECK do not read it. RATIO, its only reader after CHECK,
+                                         shifts it 36 times before the store cycle reads bits 15:0,
+                                         which leaves none of the old bits. An abort returns to IDLE,
+                                         and every later RATIO again follows CHECK with all 36 steps
    u_align, settle count (control)       the aligner searches from the second cycle after align_start
                                          instead of the fifth. A marker of the old streams in the cycles
                                          gained opens a window that the flush closes, or with all three
@@ -704,6 +714,13 @@ command did not settle them, so they count as survivors.
                                          streams as before. Only DESKEW inside ALIGN could read other
                                          delays for a few cycles, and no value is specified for it there
    ====================================  =================================================================
+
+The quotient mutant was also applied to a copy of the RTL, in which CHECK loads the divider without
+clearing the quotient. The twelve runs, built as checks/occupancy.sh builds them, and the Stokes unit
+check (datapath specification, section 5.2) then printed the same lines as on the RTL of commit
+f650238. A display added to both copies showed that in the twelve runs 23 of the 35 divisions of RATIO
+started from an old quotient that was not zero, and that every one ended with the quotient of the RTL.
+Every seed, CARRIER_OK and end of an estimate came in the same cycle as on the RTL.
 
 The runs above were made on the RTL only. The gate-level check of the signoff command ran in the
 release sign-off of run 15 (commit 112500e) and passed: every run of the testbench passed on the
