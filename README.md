@@ -12,7 +12,7 @@ repository.
 
 ## Targets and results
 
-The table below compares the requirement's targets with the latest measured figures. Each figure
+The table below compares the requirement's targets with the figures of release 1.0. Each figure
 names the run (runs/) or check that produced it. Run 15 is `make signoff` run once as a single
 command from a clean checkout of commit fd08922 (RTL of commit d7a2478), with an empty build folder;
 the release sign-off then ran on the same build at commit 112500e, whose only changes after
