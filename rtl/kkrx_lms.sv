@@ -78,6 +78,16 @@ module kkrx_lms (
         arrive_data <= hist_data;
     end
 
+    // The two slots' values of each lane enter the running mean as one sum,
+    // formed on the way in, so that the mean's update adds three operands.
+    logic signed [8:0] arrive_pair [6];
+
+    always_ff @(posedge core_clk) begin
+        for (int j = 0; j < 6; j++) begin
+            arrive_pair[j] <= 9'($signed(hist_data[8*j +: 8])) + 9'($signed(hist_data[48+8*j +: 8]));
+        end
+    end
+
     // ------------------------------------------------------------------
     // History centering
     // ------------------------------------------------------------------
@@ -110,8 +120,7 @@ module kkrx_lms (
                 offset[j] <= '0;
             end else begin
                 if (arrive_valid) begin
-                    mean[j] <= mean[j] + 18'($signed(arrive_data[8*j +: 8])) + 18'($signed(arrive_data[48+8*j +: 8]))
-                             - (mean[j] >>> (MEAN_SHIFT - 1));
+                    mean[j] <= mean[j] + 18'(arrive_pair[j]) - (mean[j] >>> (MEAN_SHIFT - 1));
                 end
                 offset[j] <= 9'(rounded[j]);
             end

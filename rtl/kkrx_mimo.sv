@@ -86,7 +86,6 @@ module kkrx_mimo (
     logic signed [3:0]  carrier_error;
     logic signed [14:0] trim_sum;
     logic signed [13:0] carrier_trim;
-    logic signed [20:0] carrier_offset;
 
     // Inside -16 to +15 the decision error is the low three bits less 4.
     // Only errors of 3 codes or less count, so that saturated or scattered
@@ -119,9 +118,15 @@ module kkrx_mimo (
         end
     end
 
-    always_ff @(posedge core_clk) begin
-        carrier_offset <= (21'sd2 <<< 9) - (21'(carrier) <<< 9) - 21'(carrier_trim);
-    end
+    // The carrier, the trim and the rounding of the soft values enter the
+    // partial sums of the rotation (kkrx_mimo_rotate), the rounding and
+    // the carrier in the coarse sums (2^6 of the fine weight) and the
+    // trim in the fine sum of X real: 2^10 - 2^9 carrier - trim in all.
+    logic signed [14:0] carrier_coarse;
+    logic signed [14:0] trim_fine;
+
+    assign carrier_coarse = 15'sd16 - (15'(carrier) <<< 3);
+    assign trim_fine = -15'(carrier_trim);
 
     // ------------------------------------------------------------------
     // Per symbol slot
@@ -139,8 +144,8 @@ module kkrx_mimo (
         logic signed [9:0]   u_cos;
         logic signed [9:0]   u_sin;
         logic signed [11:0]  u       [4];
-        logic signed [16:0]  coarse  [4];
-        logic signed [16:0]  fine    [4];
+        logic signed [18:0]  coarse  [4];
+        logic signed [17:0]  fine    [4];
         logic signed [24:0]  total   [4];
         logic signed [13:0]  rounded [4];
 
@@ -198,29 +203,39 @@ module kkrx_mimo (
 
         // Rotation of X and Y
         for (genvar pol = 0; pol < 2; pol++) begin : g_pol
+            logic signed [14:0] real_coarse_add;
+            logic signed [14:0] real_fine_add;
+
+            if (pol == 0) begin : g_x
+                assign real_coarse_add = carrier_coarse;
+                assign real_fine_add = trim_fine;
+            end else begin : g_y
+                assign real_coarse_add = 15'sd16;
+                assign real_fine_add = 15'sd0;
+            end
+
             kkrx_mimo_rotate u_rotate (
-                .clk         (core_clk),
-                .cos_phi     (u_cos),
-                .sin_phi     (u_sin),
-                .real_in     (u[2*pol]),
-                .imag_in     (u[2*pol+1]),
-                .real_coarse (coarse[2*pol]),
-                .real_fine   (fine[2*pol]),
-                .imag_coarse (coarse[2*pol+1]),
-                .imag_fine   (fine[2*pol+1])
+                .clk             (core_clk),
+                .cos_phi         (u_cos),
+                .sin_phi         (u_sin),
+                .real_in         (u[2*pol]),
+                .imag_in         (u[2*pol+1]),
+                .real_coarse_add (real_coarse_add),
+                .real_fine_add   (real_fine_add),
+                .imag_coarse_add (15'sd16),
+                .real_coarse     (coarse[2*pol]),
+                .real_fine       (fine[2*pol]),
+                .imag_coarse     (coarse[2*pol+1]),
+                .imag_fine       (fine[2*pol+1])
             );
         end
 
         // Carrier removal and soft values. The rotated value 2^6 coarse +
-        // fine has 13 fraction bits and is never registered on its own, so
-        // carrier, trim and rounding enter the same addition as one offset.
+        // fine has 13 fraction bits and is never registered on its own; the
+        // partial sums already hold the carrier, trim and rounding terms.
         always_comb begin
             for (int i = 0; i < 4; i++) begin
-                if (i == 0) begin
-                    total[i] = (25'(coarse[i]) <<< 6) + 25'(fine[i]) + 25'(carrier_offset);
-                end else begin
-                    total[i] = (25'(coarse[i]) <<< 6) + 25'(fine[i]) + (25'sd2 <<< 9);
-                end
+                total[i] = (25'(coarse[i]) <<< 6) + 25'(fine[i]);
                 rounded[i] = 14'(total[i] >>> 11);
             end
         end

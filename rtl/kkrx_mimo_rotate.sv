@@ -8,10 +8,13 @@ module kkrx_mimo_rotate (
     input  logic signed [9:0]  sin_phi,
     input  logic signed [11:0] real_in,
     input  logic signed [11:0] imag_in,
-    output logic signed [16:0] real_coarse,
-    output logic signed [16:0] real_fine,
-    output logic signed [16:0] imag_coarse,
-    output logic signed [16:0] imag_fine
+    input  logic signed [14:0] real_coarse_add,
+    input  logic signed [14:0] real_fine_add,
+    input  logic signed [14:0] imag_coarse_add,
+    output logic signed [18:0] real_coarse,
+    output logic signed [17:0] real_fine,
+    output logic signed [18:0] imag_coarse,
+    output logic signed [17:0] imag_fine
 );
 
     // ------------------------------------------------------------------
@@ -53,13 +56,15 @@ module kkrx_mimo_rotate (
     // Stage 2: partial sums
     // ------------------------------------------------------------------
 
-    // The coarse sums weigh 2^6 against the fine ones. The soft stage
-    // joins them with the carrier and rounding in one addition.
+    // The coarse sums weigh 2^6 against the fine ones. Each sum takes a
+    // constant or slowly changing term of the soft stage (rounding,
+    // carrier and trim, from u_mimo) with the same weight, so that the
+    // soft stage adds only the coarse and the fine sum.
     always_ff @(posedge clk) begin
-        real_coarse <= 17'(cos_real_high) - 17'(sin_imag_high);
-        real_fine <= 17'(cos_real_low) - 17'(sin_imag_low);
-        imag_coarse <= 17'(sin_real_high) + 17'(cos_imag_high);
-        imag_fine <= 17'(sin_real_low) + 17'(cos_imag_low);
+        real_coarse <= 19'(cos_real_high) - 19'(sin_imag_high) + 19'(real_coarse_add);
+        real_fine <= 18'(cos_real_low) - 18'(sin_imag_low) + 18'(real_fine_add);
+        imag_coarse <= 19'(sin_real_high) + 19'(cos_imag_high) + 19'(imag_coarse_add);
+        imag_fine <= 18'(sin_real_low) + 18'(cos_imag_low);
     end
 
 endmodule
