@@ -131,8 +131,8 @@ units of the reconstruction, and the taps carry the gain between the two.
    carrier_level       10     4          0 to 63.94, unsigned        level units
    carrier trim        14     13         -1 to +1, saturated         inside u_mimo
    u                   12     5          -64 to +64, saturated       after the sum of products
-   coarse, fine        17     13         section 3.2                 rotation sums, coarse weighs
-                                                                     2^6
+   coarse, fine        19/18  13         section 3.2                 rotation sums with the terms of
+                                                                     section 3.3, coarse weighs 2^6
    soft value          6      2          -8 to +7.75, saturated      levels at -12, -4, +4, +12
    error               4      2          -2 to +1.75                 table output
    history value       8      3          -16 to +16, saturated       cos w_k and sin w_k
@@ -175,26 +175,32 @@ and Y from u2 and u3 in the same way. The first stage registers cos and sin time
 (u[5:0] unsigned and u[11:6]). The second stage forms a coarse sum of the high-half terms and a fine
 sum of the low-half terms for each output, for example for X real:
 
-   coarse = cos u0[11:6] - sin u1[11:6],   fine = cos u0[5:0] - sin u1[5:0]
+   coarse = cos u0[11:6] - sin u1[11:6] + a,   fine = cos u0[5:0] - sin u1[5:0] + b
 
-The rotated value is 2^6 coarse + fine with 13 fraction bits, and it is never registered on its own.
+where a and b are the terms of the soft stage (section 3.3) in the weight of each sum. The rotated
+value is 2^6 coarse + fine - 2^6 a - b with 13 fraction bits, and it is never registered on its own.
 Taken to 4 fraction bits it lies between -256 and +256 for every input code, so no saturation is
 needed.
 
 3.3 Carrier removal and soft values
 -----------------------------------
 
-The soft stage adds the coarse and fine sums with one offset that holds the rounding constant, the
-carrier level and the carrier trim of section 3.4. The carrier is subtracted from X real only, in both
-slots, and every value is rounded half up to 2 fraction bits and saturated to 6 bits.
+The soft value adds to the rotated value one offset that holds the rounding constant, the carrier
+level and the carrier trim of section 3.4. The carrier is subtracted from X real only, in both slots,
+and every value is rounded half up to 2 fraction bits and saturated to 6 bits.
 
-   soft = sat6( floor( (2^6 coarse + fine + offset) / 2^11 ) )
+   soft = sat6( floor( (rotated + offset) / 2^11 ) )
    offset = 2^10 - 2^9 carrier - trim for X real,   offset = 2^10 otherwise
 
-The X real offset is a register of its own, loaded every cycle from the carrier_level input register
-and the trim, so the soft stage stays a three-operand addition. Without the trim this equals rounding
-floor(rotated / 2^9) - carrier to a quarter level, which is how the first loop version formed it in two
-stages.
+The offset enters the partial sums of section 3.2, in the same cycle as the rotation terms that it
+meets: 2^10 - 2^9 carrier is 2^6 (16 - 8 carrier) and goes to the coarse sum (a), and -trim to the
+fine sum of X real (b). carrier is the carrier_level input register and trim the trim register, so
+each partial sum adds three operands and the soft stage adds two:
+
+   soft = sat6( floor( (2^6 coarse + fine) / 2^11 ) )
+
+Without the trim this equals rounding floor(rotated / 2^9) - carrier to a quarter level, which is how
+the first loop version formed it in two stages.
 
 Symbols of slot 1 arrive negated, because the signal band sits at +Rs/2 from the carrier. The
 constellation is symmetric and the carrier itself is not negated, so the loop works on slot 1 as it
@@ -221,8 +227,8 @@ of the soft value less 4, and the value counts unless those bits are 0.
 The trim has 11 fraction bits of a soft code (13 of a level unit) and saturates at -1 and +1 level unit,
 the distance from a level to a decision boundary, so it cannot carry X real past a boundary by itself.
 With two values per cycle its time constant is about 128 cycles, the same as the history mean. The
-error sum, the trim and the offset are one register stage each, so an error acts on the soft values
-four cycles after the value that produced it. The trim is outside the tap update and does not change D.
+error sum, the trim and the partial sums that take it are one register stage each, so an error acts on
+the soft values four cycles after the value that produced it. The trim is outside the tap update and does not change D.
 
 A core reset clears the trim. A seed or tap set load does not, because the trim belongs to the channel
 rather than to a tap set, and u_mimo has no tap_load input. A new carrier_level is used with the trim
@@ -366,7 +372,9 @@ its mean.
    stored = sat8( v - offset )
 
 M is the mean times 2^8 in units of the history value, so the time constant is 128 valid cycles, and
-both slots share it because the carrier is the same in both. The offset is registered, so each stored
+both slots share it because the carrier is the same in both. The sum of the two slots' values is
+registered with the values on their way to the memories (arrive_pair beside arrive_data), so the
+update of M adds three operands. The offset is registered, so each stored
 value uses the mean of two cycles before. The gradient of section 5.3 then sees the data part at full
 strength and the carrier part at 1/8, whose power is about 1.6 times that of the data part. All
 directions therefore converge at similar rates, and the stable step is set by the data directions.
@@ -511,9 +519,11 @@ from the capture edge as edge 1. Both error modes use the same table stage.
    1     input               mimo      w (one copy per row), cos, sin, valid
    2     products            mimo      product halves; history product halves
    3     sums                mimo      sum of the halves, rounded; history values
-   4     u                   mimo      u saturated; history values next to the memories
+   4     u                   mimo      u saturated; history values next to the memories, and
+                                       the sum of the two slots' values
    5     rotation terms      mimo      cos and sin times u halves; stored values
-   6     partial sums        mimo      coarse and fine sums; history write
+   6     partial sums        mimo      coarse and fine sums with rounding, carrier and trim;
+                                       history write
    7     soft                mimo      soft values; history read
    8     error               slicer    table output; history read register
    9     products            lms       error bit pairs times stored values
@@ -528,7 +538,8 @@ from the capture edge as edge 1. Both error modes use the same table stage.
 The taps loaded at edge 15 are used in cycle 15, so D = 15 in both modes, one cycle within the limit
 of 16. The directed bench of section 7 measures it. Soft values of recon inputs presented in cycle c
 leave u_mimo in cycle c + 7. The carrier trim of section 3.4 takes the soft values of edge 7 and loads
-its error sum, trim and offset at edges 8, 9 and 10, beside the tap path and without a share in D.
+its error sum, trim and the partial sums that take the trim at edges 8, 9 and 10, beside the tap path
+and without a share in D.
 
 7. Verification
 ===============
@@ -664,7 +675,9 @@ The figures above predate the carrier trim. kkrx_mimo with the trim was synthesi
 mapping script and a delay target of 550 ps (abc -D 550) in place of the speed script. It has 38,397
 cells against 38,467 for the same recipe without the trim, because the carrier offset is now a register
 and the soft stage has one operand less. With the timing setup above, the worst arrivals of that
-netlist are listed below. The whole slice has not been synthesized with the trim.
+netlist are listed below. The whole slice has not been synthesized with that recipe. The offset
+register was later folded into the partial sums (section 3.3); the figures below are of the version
+with the register.
 
 .. table:: Worst arrival with the carrier trim, kkrx_mimo alone, abc -D 550 (ps)
 
@@ -726,6 +739,10 @@ framer), above its bound of 0.25 codes. The carrier trim of section 3.4 removes 
    and 9)                          step
    Carrier trim from the X real    the taps cannot remove the carrier mismatch under loss once
    errors                          the centering hides the carrier from the gradient
+   Carrier, trim and rounding in   the soft stage adds two operands; the soft stage and the
+   the partial sums                running mean were the worst setup paths at SS of run 24
+   Slot pair sum of the history    the update of the running mean adds three operands
+   values registered on arrival
    ==============================  ===============================================================
 
 The soft values leave u_mimo one cycle later than in the first version, and the taps port now leads

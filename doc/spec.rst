@@ -181,6 +181,13 @@ this outline. The changes since the freeze are listed below.
    92e151b  the two load countdowns of u_lms and u_slicer   the same counter written twice; no
             are one module, kkrx_countdown                  change of behaviour (loop unit bench
                                                             against the model, testbench)
+   13061b4  u_mimo adds rounding, carrier and trim in the   setup at SS: run 24 missed by 8.2 ps
+            rotation's partial sums, so the soft stage      after its routed ECO at soft_data
+            adds two operands; u_lms registers the sum of   (three-operand add of 25 bits) and at
+            the two slots' history values on arrival, so    the running mean of u_lms (four
+            the running mean adds three; no change of       operands of 18 bits); LMS loop
+            behaviour (loop unit bench against the model,   specification, sections 3.3 and 5.2
+            testbench)
    =======  ==============================================  =========================================
 
 Synthesis of that RTL in run 13 gave 117,351 cells and 15,817 um2 of cells in the scan netlist,
