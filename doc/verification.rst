@@ -651,6 +651,11 @@ below.
    mutants, control logic      19 of 20 caught (95.0 %)            70 %
    ==========================  ==================================  ===================
 
+The same checks in ``.ci/run`` on a clean clone of commit 1a3f6aa (the rotation's partial sums with
+the soft stage's offset, and the slot pair sum of the running mean), with an empty HOME, gave
+coverage 99.3 % of lines and branches, rtl_simulation_s 6.8 s, and 27 of 30 mutants caught (90.0 %)
+and 19 of 20 in the control logic (95.0 %). The survivors are the four listed below.
+
 The signoff command set 12 drawn mutants aside by rule, because each changes only the idle pins of a
 RAM, unused reads or order of words, or scan mode, and drew others in their place. Before the checks
 of the tried set, two more mutants of the receiver state machine survived on the same RTL. Both are
