@@ -1,15 +1,15 @@
 name,figure,value
 kkrx_slice,bench_symbols_per_cycle,2
-kkrx_slice,cell_area_um2,16616.4
+kkrx_slice,cell_area_um2,16404.9
 kkrx_slice,core_area_um2,34504.2
 kkrx_slice,die_area_um2,35517.2
-kkrx_slice,excepted_endpoints,6778
+kkrx_slice,excepted_endpoints,6800
 kkrx_slice,exceptions,15
-kkrx_slice,hold_slack_ns,0.005157
+kkrx_slice,hold_slack_ns,0.008215
 kkrx_slice,max_delays_ns,3.4
 kkrx_slice,period_ns,0.8
-kkrx_slice,power_mw,102.055
-kkrx_slice,setup_slack_ns,0.006634
-kkrx_slice,synth_cells,117575
-kkrx_slice,timed_endpoints,56070
-kkrx_slice,wire_length_um,546984
+kkrx_slice,power_mw,91.3302
+kkrx_slice,setup_slack_ns,0.012449
+kkrx_slice,synth_cells,117996
+kkrx_slice,timed_endpoints,56252
+kkrx_slice,wire_length_um,549248
