@@ -42,6 +42,7 @@ iteration.
    22   743105f  24    route_eco      -10.6     -0.08     10.6       0         0      34,504      117,069  12.1%
    23   e7c4b1d  24    route_eco      5.2       0.00      7.1        0         0      34,504      117,069  12.1%
    24   6756f46  24    route_eco      -8.2      -0.02     8.2        0         0      34,504      117,983  10.9%
+   25   13061b4  24    gds            12.4      0.00      8.2        0         0      34,504      116,326  13.7%
    ===  =======  ====  =============  ========  ========  =========  ========  =====  ==========  =======  =====
 
 The cells are those after synthesis for runs that stop there, and those after placement without
@@ -76,6 +77,9 @@ taps otherwise. Hold was not reported before run 06. The records are:
 - 18-power-run-23.rst: power attempt 5, run 21's stages with a clock trim and a register flavour step
   in the routed ECO (run 23, recorded before its sign-off)
 - 19-run-24.rst: layout of the repaired RTL (run 24), setup -8.2 ps at SS after the routed ECO
+- 20-run-25.rst: layout of the repaired RTL with the soft stage and running mean shortened (run 25),
+  its record and release sign-off: release 1.1, 91.33 mW; power_breakdown_run25.rpt and
+  worst_paths.rpt belong to it
 
 Run 11 is a trial of the clock tree and global routing stages on the placed database of run 10,
 with the old chain order, and its slack is that of two scan_in paths. Run 12 rebuilt everything;
