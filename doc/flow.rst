@@ -946,3 +946,40 @@ on run 21's placement gave soft_data[24] to [27] a driver 7.3 ps later than thei
 global route stage's repair ended 2.0 ps better than run 21's (-18.8 against -20.8 ps), still at
 soft_data[27]. No run of this attempt reached the sign-off. What remains is the path itself, 22 SLVT
 cells from u_mimo.g_slot[1].fine[53], and a hold margin raised only where the routed hold fell.
+
+11.8 Release 1.1
+----------------
+
+Run 25 (runs/20-run-25.rst) is release 1.1: its release sign-off ended in SIGNOFF PASS at 91.33 mW,
+10.73 mW (10.5%) below release 1.0 and within the goal of 91.8 mW. It keeps the clock tree and the
+tap store gate of the attempts above, and the routed ECO's clock trim and register flavour step of
+run 23. Its setup at SS after the routed ECO (+12.4 ps) came from the RTL (13061b4, the soft stage
+of u_mimo and the running mean of u_lms), not from the flow. The threshold recovery of section
+11.3 undid both of its rounds in run 25, because the worst setup slack fell from 12.4 ps to 11.1 ps
+after each, below its start and the floor of 15 ps, so release 1.1 has no recovered thresholds. The
+breakdown of ``make power-breakdown`` on its release sign-off (runs/power_breakdown_run25.rpt)
+against that of release 1.0 (section 11.1):
+
+.. table:: Power by cell class, release 1.0 (run 16) and release 1.1 (run 25), mW
+
+   =========================  ===========  ===========  ========================================
+   Class                      Release 1.0  Release 1.1  Cause of the change
+   =========================  ===========  ===========  ========================================
+   clock-tree buffers         16.29        8.97         buffers sized to their loads, leaves in
+                                                        LVT (1,139 cells, 2.67 mW of them SLVT)
+   clock gates                0.00         0.00         the tap store memory's gate added
+   flops and latches          23.41        23.64        185 flops RVT and 21 SLVT; the routed
+                                                        ECO's register step made 185 RVT and 20
+                                                        SLVT
+   hold and delay buffers     0.60         0.57         3,309 cells
+   repair buffers             6.23         5.69
+   other logic                17.85        18.16        scan-enable tree (0.02 mW) included
+   macros                     37.66        34.30        the tap store memory clocked only when
+                                                        enabled
+   total                      102.06       91.33        internal 49.46, switching 19.38,
+                                                        leakage 2.49
+   =========================  ===========  ===========  ========================================
+
+By unit, u_lms drew 30.2 mW, u_mimo 14.9 mW, u_recon 12.6 mW, u_capture 9.5 mW, the clock network
+9.0 mW, u_tapstore 3.3 mW, the top level 3.1 mW, each lane about 2.3 mW, u_stokes 1.5 mW and
+u_config 0.3 mW.

@@ -150,27 +150,27 @@ insertion of each clock is given below from the clock tree arcs of the Liberty m
 (min_clock_tree_path and max_clock_tree_path, rising edge), from the clock pin to the register clock
 pins.
 
-.. table:: Clock insertion from the pin, rising edge (run 15 Liberty models, make view-summary)
+.. table:: Clock insertion from the pin, rising edge (run 25 Liberty models, make view-summary)
 
    ==========  ===========  ===========  ===========  ===========
    Clock       SS min (ps)  SS max (ps)  FF min (ps)  FF max (ps)
    ==========  ===========  ===========  ===========  ===========
-   core_clk    204.8        257.9        136.1        179.4
-   lane_clk0   91.9         106.2        59.3         70.0
-   lane_clk1   93.5         107.9        60.3         70.8
-   lane_clk2   97.9         113.4        63.8         75.5
+   core_clk    208.3        280.1        128.7        187.5
+   lane_clk0   93.8         108.0        57.6         67.0
+   lane_clk1   93.4         107.5        57.1         66.2
+   lane_clk2   95.2         115.1        59.5         72.2
    ==========  ===========  ===========  ===========  ===========
 
 The figures carry no derate, because write_timing_model sets the derates of the constraints aside while
 it writes a model (section 5.4). The models count no driving cell at the clock pins. The slice's clock
 check drives each port with a BUFx4 and applies the late derate to all sinks, and on the final database
-of run 15 it read 233.9 to 274.6 ps for core_clk at SS (skew 40.6 ps), within the 350 ps limit and the
+of run 25 it read 238.7 to 297.9 ps for core_clk at SS (skew 59.2 ps), within the 350 ps limit and the
 300 ps target. The lane inputs count from their lane clock at the pin, so the die-to-die receiver needs
 no balance against the lane trees.
 
 scan_clk has no arc in the models, which are written in functional mode only. In shift it takes the core
-tree through the clock mux beside the pins, with no port buffer, and its insertion at SS was 233.1 to
-273.8 ps on the same database.
+tree through the clock mux beside the pins, with no port buffer, and its insertion at SS was 237.8 to
+297.0 ps on the same database.
 
 5.2 Lane clocks
 ---------------
@@ -188,30 +188,30 @@ The models give each input a setup and a hold constraint and each output a delay
 rising edge of the clock at its pin, so the insertion above is part of each figure. The worst
 constraints of each input group are listed below.
 
-.. table:: Input constraints at the pins (run 15 Liberty models, make view-summary)
+.. table:: Input constraints at the pins (run 25 Liberty models, make view-summary)
 
    ===============================  ==========  ==============  =============  ==============  =============
    Ports                            Clock       SS setup (ps)   SS hold (ps)   FF setup (ps)   FF hold (ps)
    ===============================  ==========  ==============  =============  ==============  =============
-   lane0_data, lane0_marker         lane_clk0   93.5            -23.1          27.3            9.2
-   lane1_data, lane1_marker         lane_clk1   94.2            -26.3          27.7            7.0
-   lane2_data, lane2_marker         lane_clk2   112.7           -28.3          33.0            6.8
-   cfg_data, cfg_valid              core_clk    87.0            149.4          23.1            120.5
+   lane0_data, lane0_marker         lane_clk0   88.1            -21.1          28.0            6.3
+   lane1_data, lane1_marker         lane_clk1   86.3            -17.6          29.6            8.2
+   lane2_data, lane2_marker         lane_clk2   95.3            -29.0          30.5            2.9
+   cfg_data, cfg_valid              core_clk    73.2            151.8          33.0            115.3
    ===============================  ==========  ==============  =============  ==============  =============
 
-The lane window of 40 ps to 360 ps therefore leaves at least 30.8 ps of hold margin (lane 0 at FF) and
-327.3 ps of setup margin (lane 2 at SS). The configuration inputs must be held well after the core_clk
+The lane window of 40 ps to 360 ps therefore leaves at least 31.8 ps of hold margin (lane 1 at FF) and
+344.7 ps of setup margin (lane 2 at SS). The configuration inputs must be held well after the core_clk
 edge at the pin, because the slice's registers see that edge after its insertion. The output delays at
 the smallest load of the tables (2.88 fF) are listed below. They are the first values of the tables,
 which hold 5 fF of load that the chip does not add (section 5.4).
 
-.. table:: Output delays at the pins (run 15 Liberty models, make view-summary)
+.. table:: Output delays at the pins (run 25 Liberty models, make view-summary)
 
    ===============================  ==========  ==============  ==============
    Ports                            Clock       SS (ps)         FF (ps)
    ===============================  ==========  ==============  ==============
-   sym_data, sym_valid, sym_type    core_clk    353.3 to 467.0  229.1 to 279.8
-   cfg_ready                        core_clk    380.5 to 383.0  248.1 to 248.4
+   sym_data, sym_valid, sym_type    core_clk    359.5 to 476.4  222.2 to 278.0
+   cfg_ready                        core_clk    389.5 to 391.2  239.6 to 239.7
    ===============================  ==========  ==============  ==============
 
 scan_out has no arc in the models, because scan_en holds it at 0 in functional mode.
@@ -240,20 +240,21 @@ arrival at zero at its pin with no slew, and the quantities are listed below.
    ========================  ==================================================================
 
 The chip-top timer reads an output table at its own load plus the capacitance that the model gives the
-pin, which is the slice's net behind the pin (0.1 fF to 8.65 fF, the most at cfg_ready). The model's
+pin, which is the slice's net behind the pin (0.1 fF to 8.65 fF in the models of run 15, the most at
+cfg_ready). The model's
 clock-to-output is therefore read at 2.88 fF plus that capacitance. The first values quoted in section
 5.3 stand for a total of 2.88 fF, which for cfg_ready is less than its own net. The tables take the
 chip's load at the driver, so they cannot hold the resistance of the slice's own wire to the pin
-(1.85 kOhm at most, at cfg_ready), which is worth 5.3 ps at 2.88 fF, and the comparison therefore allows
-5.5 ps on every figure. The scalar arcs are copies of flat figures and need no more.
+(1.85 kOhm at most, at cfg_ready, in run 15), which is worth 5.3 ps at 2.88 fF, and the comparison
+therefore allows 5.5 ps on every figure. The scalar arcs are copies of flat figures and need no more.
 
 write_timing_model sets the derates of the constraints aside while it writes a model, so the models
 carry no OCV derate and the judged flat figures are taken without them. The chip top must apply its own
 derate, and note that a derate of cell delays reaches the model's delay arcs but not its setup and hold
-constraints. The flat figures with the derates of the constraints are printed beside the others. At SS
-the setup of cfg_data grows from 87.0 ps to 112.3 ps with them and the latest core_clk insertion from
-257.9 ps to 270.7 ps. At FF the hold of lane 0 grows from 9.2 ps to 15.9 ps, which leaves 24.1 ps of the
-40 ps window.
+constraints. The flat figures with the derates of the constraints are printed beside the others. On
+run 25 at SS the setup of cfg_data grows from 73.2 ps to 98.4 ps with them and the latest core_clk
+insertion from 280.1 ps to 294.1 ps. At FF the hold of lane 1 grows from 8.2 ps to 14.5 ps, which
+leaves 25.5 ps of the 40 ps window.
 
 The differences of run 16 are listed below, model less flat. Run 16 rebuilt release 1.0 (commit 112500e)
 from a clean checkout, and its SS and FF models are equal byte for byte to the committed ones of run 15.
@@ -278,7 +279,10 @@ SS. As the chip top reads them, the output delays of the committed models of rel
 pessimistic by 7.5 ps to 8.4 ps at SS and 4.0 ps to 5.3 ps at FF. flow/timing_view.tcl now writes the
 model before any report. The SS and FF models that it wrote from run 16's final database passed
 ``make view-compare``: all 40 rows lay within the tolerance, the largest difference being that of
-cfg_ready at FF, -2.7 ps. ``make view-compare-bad`` shows the comparison failing on a model whose lane
+cfg_ready at FF, -2.7 ps. The committed models are now those of run 25 (release 1.1), written by the
+same script. ``make view-compare`` on run 25's final database passed with all 40 rows within the
+tolerance: inputs and clock insertion 0.0 ps apart, sym_data, sym_valid and sym_type -0.2 ps at SS and
+FF, and cfg_ready -1.3 ps at SS and -1.2 ps at FF, the largest difference. ``make view-compare-bad`` shows the comparison failing on a model whose lane
 1 setup arcs are moved by 50 ps and on a flat report that stops before its end.
 
 6. Resets
@@ -386,10 +390,12 @@ are bypassed, and the scan flops take their scan inputs. The chains are listed b
 The chains shift at 100 MHz on scan_clk (10 ns) with a tester budget of 2 ns each way at scan_in and
 scan_out. The scan flops are SDFH cells, whose output is QN, so a chain inverts once at each flop. A
 lockup latch (DLLx1, named scan_lockup_*) stands wherever a chain passes from one clock tree to another,
-21 in all, and these add no shift cycle. scan_out is gated by scan_en and stays 0 in functional mode.
-The scan shift simulation of the run 15 final netlist shifted a pattern through all eight chains and
-passed. Hold in shift mode is met at every corner of run 15's sign-off (worst +5.2 ps at FF), and the
-synchronizer inputs, which missed by 4.1 ps in run 14, hold at least +17.4 ps at FF.
+23 in all in run 25, and these add no shift cycle. scan_out is gated by scan_en and stays 0 in
+functional mode. The scan shift simulation of the run 25 final netlist shifted a pattern through all
+eight chains (1,731 and 1,732 flops) and passed. Hold in shift mode is met at every corner of run 25's
+sign-off (worst +8.2 ps at FF in the flow's own timing after the routed ECO, and the sign-off's worst
+hold of both modes +8.2 ps). The synchronizer inputs, which missed by 4.1 ps in run 14, held at least
++17.4 ps at FF in run 15; their figure in run 25 was not read apart.
 
 With test_mode at 1 and scan_en at 0 the whole slice runs on scan_clk. Only the shift mode is signed off
 in test, and capture timing is not judged.
@@ -397,33 +403,35 @@ in test, and capture timing is not judged.
 10. Status of the views
 =======================
 
-``make views`` ran inside ``make signoff`` on the final database of run 15, with 4 threads a session.
-Each timing view took 136 s to 152 s, each SDC 52 s and the abstract 14 s. The abstract is the same
-file as run 14's, and the three models were committed from this build. The results are listed below.
+``make views`` ran inside ``make signoff`` on the final database of run 25 (release 1.1), with 4
+threads a session. Each timing view took 131 s to 140 s, each SDC 45 s to 46 s and the abstract 13 s.
+The abstract and the three models were committed from this build (742f0f5). The results are listed
+below.
 
-.. table:: Runs on the views of run 15, and earlier runs where named
+.. table:: Runs on the views of run 25, and earlier runs where named
 
    ======================================  ======================================================
    Item                                    Result
    ======================================  ======================================================
-   make check-lef-pins                     PASS, 197 ports equal (run 15)
+   make check-lef-pins                     PASS, 197 ports equal (run 25)
    make check-lef-pins-bad                 the check fails on a missing LEF and on a LEF with
                                            sym_valid moved by 0.48 um (run 12)
-   signoff rebuilt on these views          PASS, the abstract and the three models (record run
-                                           of run 15)
+   signoff rebuilt on these views          PASS, the abstract and the three models (record and
+                                           release sign-off of run 25)
    two runs of make views                  LEF, Liberty, netlists and SDC equal byte for byte,
                                            SPEF equal apart from its date line (run 12, with 8
-                                           and 4 threads); not repeated on run 15
+                                           and 4 threads); not repeated on runs 15 and 25
    SPEF against the sign-off extraction    equal at SS and FF apart from the date line (run 12);
-                                           not repeated on run 15
+                                           not repeated on runs 15 and 25
    timing of the views at the chip top     not run
-   make view-compare                       FAIL at SS on the committed models of release 1.0,
-                                           output delays 7.5 ps to 8.4 ps late, inputs and
-                                           clocks equal; PASS on the models that the corrected
-                                           flow/timing_view.tcl wrote (run 16, section 5.4)
+   make view-compare                       PASS on the models of run 25, 40 rows within 5.5 ps,
+                                           largest -1.3 ps (section 5.4); FAIL at SS on the
+                                           models of release 1.0, output delays 7.5 ps to 8.4 ps
+                                           late, and PASS on those that the corrected
+                                           flow/timing_view.tcl wrote (run 16)
    make view-compare-bad                   the comparison fails on lane 1 setup arcs moved by
                                            50 ps and on a stopped flat report (run 16)
    ======================================  ======================================================
 
-The slice is signed off: the release sign-off of run 15 (commit 112500e) ended in SIGNOFF PASS with
-nothing open, and the views above are those of that build.
+The slice is signed off: the release sign-off of run 25 (release 1.1, commit 3777874) ended in
+SIGNOFF PASS with nothing open, and the views above are those of that build.

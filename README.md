@@ -12,119 +12,103 @@ repository.
 
 ## Targets and results
 
-The table below compares the requirement's targets with the figures of release 1.0. Each figure
-names the run (runs/) or check that produced it. Run 15 is `make signoff` run once as a single
-command from a clean checkout of commit fd08922 (RTL of commit d7a2478), with an empty build folder;
-the release sign-off then ran on the same build at commit 112500e, whose only changes after
-fd08922 are the committed views of run 15, the emptied pending list, runs/signoff.csv, the new
-`make view-summary` script and documents; no stage's inputs changed, and no stage reran.
-The slice is implemented flat, as one level, so its timing is flat. Release 1.0 is **signed
-off**: its release sign-off ended in SIGNOFF PASS with nothing open (see Status). The RTL of this
-commit, which adds the repairs of commits a272f25 and 6756f46, is **not signed off**: its layout,
-run 24, missed setup at SS by 8.2 ps after the routed ECO, and the table does not describe it.
+The table below compares the requirement's targets with the figures of release 1.1 and of release
+1.0. Each figure names the run (runs/) or check that produced it.
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Timing at sign-off, func and shift, SS/TT/FF, extracted | no negative slack | met in every mode and corner: setup func SS +6.6 ps, hold func and shift FF +5.2 ps | whole sign-off of run 15 |
-| Flow's own extracted timing after the routed ECO | +5 ps margin | setup func SS +6.6 ps; hold func FF +5.2 ps, shift FF +5.6 ps | run 15, route_eco.rpt |
-| Routed design | no overflow, no router marker, no DRC | global route 0 overflow (18.8% used); 0 router markers; deck DRC passed; lvs passed | run 15 |
-| core_clk insertion and skew at SS | 350 ps and 80 ps (targets 300 and 60) | 233.9 to 274.6 ps, skew 40.6 ps | make check-clocks on run 15's final database, extracted |
-| scan_clk in shift at SS | 350 ps and 80 ps | 233.1 to 273.8 ps, skew 40.6 ps | same |
-| Lane trees at SS | 350 ps, 80 ps (plan 100 ps) | 115.9 to 134.0 ps, skew at most 7.1 ps | same |
-| Clock-pin slew | sign-off limit | met at every corner | whole sign-off of run 15 (clocks) |
-| Gray pointer buses, SS and FF | 600 ps, 200 ps spread | at most 205.4 ps and 63.1 ps at SS, 99.8 ps and 24.0 ps at FF | make check-gray on run 15's final database (runs/gray_SS.rpt, runs/gray_FF.rpt) |
-| No path from an input port to an output port | none in func or shift | 0 paths in func and in shift | make check-ports on run 15's final database |
-| Throughput | 2 symbols per cycle | 2.0 | testbench workload run |
-| LMS loop latency D | 16 cycles or less | 15 in both error modes | make check-latency |
-| Elastic buffers, worst start, 5 words of wander, 8 words of skew | never empty or full | 1 to 11 words in all three, no event | make check-occupancy at 112500e (runs/occupancy.rpt) |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | signoff mutants, run 15 |
-| Coverage | 90% lines and branches | 99.4% and 99.3% | signoff coverage, run 15 |
-| SLVT share | 32% or less | 13.6% | make check-area on run 15's final database |
-| Outline | 4:1, 52% at start, die at most 35,518 um2 | 376.92 x 94.23 um (35,517 um2), 51.4% at start | run 15 |
-| Static IR drop | 3% per rail, fed at the M9 crossings | VDD 1.35% (8.5 mV), VSS 1.31% (8.2 mV), at the history macros (runs/drop_map.png) | whole sign-off of run 15 |
-| Power | figure only | 102.06 mW | whole sign-off of run 15 (power) |
-| Four-state simulation of the gate netlist | no unknown control output | pass | make check-fourstate on run 15's final netlist |
-| Scan shift through all eight chains | pass | pass, 8 chains of 1,726 and 1,727 flops | make check-scan on run 15's final netlist |
-| Noise-free symbol errors | none (model) | Y none; X floor 1.3e-2 in the model at 24 taps | datapath specification, section 4.2 |
-| Rotation tracking | fast rotation | 112 krad/s in the model | LMS loop specification |
-| Signal routing | M1 to M7 | M2 to M7 routed, M1 for pins | run 15 |
-| Whole sign-off, func and shift | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, nothing open; not applicable: lock (no locked copy to compare beside the clone; `signoff lock` in the working tree passed), frozen, antenna (no antenna rules in the kit), levels (one level) | `signoff run --release` on run 15 at 112500e |
+- Release 1.1 is commit 3777874, run 25 (runs/20-run-25.rst). Its RTL is that of commit 13061b4,
+  with the three repairs of commits a272f25 and 6756f46 and two bit-exact changes of the logic for
+  setup. Run 25 is `make signoff` in a clone of commit 1a3f6aa (the same RTL, with documents) at 8
+  threads a stage. Its build folder was empty when the same clone, with the three changed RTL files
+  in its working tree, was first taken to placement as a trial; the stages up to placement hash the
+  same inputs at 1a3f6aa and were not redone, and every later stage ran from them. The sign-off
+  inside `make signoff` failed only on its comparisons with release 1.0 (committed views and
+  recorded figures). The views of run 25 were committed (742f0f5), `signoff run --record` on the
+  same build ended in SIGNOFF PASS and wrote runs/signoff.csv (3777874), and `signoff run
+  --release` at 3777874 ended in SIGNOFF PASS (30 checks passed, nothing open).
+- Release 1.0 is commit 112500e, run 15 (runs/13-release-run-15.rst): `make signoff` once from a
+  clean checkout of fd08922 (RTL of commit d7a2478) with an empty build folder, then the record and
+  the release sign-off on the same build.
+
+The slice is implemented flat, as one level, so its timing is flat. Both releases are **signed
+off**; release 1.1 is the current one, and the README's other sections describe it.
+
+| Target | Limit | Release 1.1 (run 25, 3777874) | Release 1.0 (run 15, 112500e) | Source |
+|---|---|---|---|---|
+| Timing at sign-off, func and shift, SS/TT/FF, extracted | no negative slack | met in every mode and corner: setup func SS +12.4 ps, hold +8.2 ps | met: setup func SS +6.6 ps, hold func and shift FF +5.2 ps | whole sign-off (slack) |
+| Flow's own extracted timing after the routed ECO | +5 ps margin | setup func SS +12.4 ps; hold func FF +8.2 ps, shift FF +8.2 ps | setup +6.6 ps; hold func FF +5.2 ps, shift FF +5.6 ps | route_eco.rpt |
+| Memory data pins, hold after the routed ECO | figure only | +15.9 ps, func and shift | +5.2 ps (func, a capture memory's wd_in) | route_eco.rpt |
+| Routed design | no overflow, no router marker, no DRC | 0 overflow (18.91% used); 0 markers; deck DRC and lvs passed | 0 overflow (18.8%); 0 markers; DRC and lvs passed | run record |
+| core_clk insertion and skew at SS | 350 ps and 80 ps (targets 300 and 60) | 238.7 to 297.9 ps, skew 59.2 ps | 233.9 to 274.6 ps, skew 40.6 ps | make check-clocks on the final database, extracted |
+| scan_clk in shift at SS | 350 ps and 80 ps | 237.8 to 297.0 ps, skew 59.2 ps | 233.1 to 273.8 ps, skew 40.6 ps | same |
+| Lane trees at SS | 350 ps, 80 ps (plan 100 ps) | 118.3 to 137.6 ps, skew at most 11.1 ps | 115.9 to 134.0 ps, skew at most 7.1 ps | same |
+| Clock-pin slew | sign-off limit | met at every corner | met at every corner | whole sign-off (clocks) |
+| Gray pointer buses, SS and FF | 600 ps, 200 ps spread | at most 228.9 ps and 64.6 ps at SS, 109.6 ps and 27.8 ps at FF (runs/gray_SS.rpt, runs/gray_FF.rpt) | 205.4 and 63.1 ps at SS, 99.8 and 24.0 ps at FF | make check-gray |
+| No path from an input port to an output port | none in func or shift | 0 paths in func and in shift | 0 and 0 | make check-ports |
+| Throughput | 2 symbols per cycle | 2.0 | 2.0 | testbench workload run |
+| LMS loop latency D | 16 cycles or less | 15 in both error modes | 15 in both | make check-latency |
+| Elastic buffers, worst start, 5 words of wander, 8 words of skew | never empty or full | 1 to 11 words in all three, no event (runs/occupancy.rpt) | 1 to 11 words, no event | make check-occupancy |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 (the four survivors in the verification plan, section 4.2) | 28 of 30, 19 of 20 | signoff mutants |
+| Coverage | 90% lines and branches | 99.3% and 99.3% | 99.4% and 99.3% | signoff coverage |
+| SLVT share | 32% or less | 13.8% | 13.6% | make check-area on the final database |
+| Outline | 4:1, 52% at start, die at most 35,518 um2 | 376.92 x 94.23 um (35,517 um2), 51.6% at start | the same outline, 51.4% at start | floorplan |
+| Static IR drop | 3% per rail, fed at the M9 crossings | VDD 1.35% (8.5 mV), VSS 1.31% (8.2 mV) (runs/drop_map.png) | VDD 1.35% (8.5 mV), VSS 1.31% (8.2 mV) | whole sign-off (ir) |
+| Power | at most 91.8 mW (goal of release 1.1) | 91.33 mW (10.5% below release 1.0; breakdown in runs/power_breakdown_run25.rpt) | 102.06 mW | whole sign-off (power, goals) |
+| Four-state simulation of the gate netlist | no unknown control output | pass | pass | make check-fourstate on the final netlist |
+| Scan shift through all eight chains | pass | pass, 8 chains of 1,731 and 1,732 flops | pass, 8 chains of 1,726 and 1,727 flops | make check-scan on the final netlist |
+| Models against flat timing | 5.5 ps | 40 of 40 rows within, largest -1.3 ps (cfg_ready at SS) | not compared (the models of run 16, its rebuild, passed) | make view-compare (integration notes, section 5.4) |
+| Noise-free symbol errors | none (model) | Y none; X floor 1.3e-2 in the model at 24 taps | the same | datapath specification, section 4.2 |
+| Rotation tracking | fast rotation | 112 krad/s in the model | the same | LMS loop specification |
+| Signal routing | M1 to M7 | M2 to M7 routed, M1 for pins | the same | sign-off (routing) |
+| Whole sign-off, func and shift | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, nothing open; not applicable: lock (no locked copy beside the clone), frozen, antenna (no antenna rules in the kit), levels (one level) | SIGNOFF PASS, 30 checks passed, nothing open | `signoff run --release` |
 
 ## Status
 
-Release 1.0 is commit 112500e. `make signoff` ran once as a single command from a clean
-checkout of fd08922 with an empty build folder (run 15, runs/13-release-run-15.rst): its stages took
-1 hour 58 minutes, the views 9 minutes, its sign-off about 50 minutes and the own checks after it
-about 6 minutes, 3 hours 8 minutes (11,260 s) in all on this machine. Its sign-off failed only on its own bookkeeping: the two pending rows had
-nothing left under them, the committed models were run 14's, and the power figure was not yet
-recorded. The models of run 15 were then committed and the pending list emptied; at that commit
-the build reran nothing. `signoff run --record` on that build ended in SIGNOFF PASS and wrote
-runs/signoff.csv, and `signoff run --release` at 112500e ended in SIGNOFF PASS with 30 checks passed and nothing open, after
-32 minutes. `make views` then rebuilt nothing and its LEF pin check passed.
+Release 1.1 (commit 3777874) is signed off; see the list above for how run 25 made it. Its stages
+took 8,636 s (2 hours 24 minutes) on this machine from synthesis to the views (synthesis to
+placement in the trial, 672 s; the tree stage to the views, 7,964 s), the sign-off inside
+`make signoff` about 42 minutes, the record 44 minutes and the release sign-off 38 minutes.
+signoff/pending is empty. `make views` after the release rebuilt nothing and its LEF pin check
+passed.
 
-Closed in run 15, with nothing left in signoff/pending:
+Release 1.1 draws 91.33 mW in the sign-off's power check, 10.5% below release 1.0's 102.06 mW,
+within its goal of 91.8 mW (signoff/kkrx_slice.toml). The breakdown before (release 1.0, run 16, in
+the flow document, section 11.1) and after (runs/power_breakdown_run25.rpt) is generated by
+`make power-breakdown`. The saving comes from the clock tree, whose buffers are now sized to their
+loads (leaves in LVT, upper levels BUFx12f) where release 1.0 had a BUFx16f SLVT at every level, and
+from the clock gate of the tap store memory (commit ed7762e), whose view draws clock power on every
+edge (flow document, sections 11.2 and 11.8). In run 25 the routed
+ECO's threshold recovery undid both of its rounds, because the worst setup slack of the design fell
+from 12.4 to 11.1 ps after each, below its floor of 15 ps, so no threshold was recovered there; the
+endpoint that lost the 1.3 ps was not traced.
 
-- hold in shift at FF (-4.1 ps in run 14 at two lane 1 synchronizer inputs): the shift hold session
-  now leaves 20 ps more margin at the 39 synchronizer first stages, and these inputs hold +17.4 ps
-  or more at FF; the worst hold of both modes is +5.2 ps
-- the five router markers of run 14: the router ended with none after its sixth iteration. It was
-  not shown why they did not recur beyond the changed routes; a scripted rip-up step for such a
-  marker was not written
+Closed with release 1.1:
 
-Not done or not judged: the routed ECO repairs setup by threshold swaps only, because its
+- the three faults of the function found after release 1.0: stale gradients applied to a new seed,
+  a stale rolled-back set that locked with Y carrying no data, and a fully polarized carrier that
+  failed the carrier condition by rounding (specification, section 6; each has a testbench case
+  that fails on the RTL before its repair)
+- setup at SS after the routed ECO, which run 24 of the repaired RTL missed by 8.2 ps at the soft
+  values of u_mimo and the running mean of u_lms: the two stages now add two and three operands
+  (13061b4), and run 25 met +12.4 ps
+- the clock slew miss of run 23 at TT (60.163 ps at one pin): the routed ECO's clock slew guard and
+  its slew repair by flavour; run 25's clocks and electrical checks passed
+
+Not done or not judged: the routed ECO inserts no cells (threshold swaps only), because its
 incremental detailed route after new buffers did not complete (runs/11-closure-run-13.rst and the
-flow document, section 8); the views were not timed at a chip top, nor the models compared with flat
-timing; the six memory macros have no layout in the kit and are empty cells in the GDS. The
-noise-free X symbol error floor of the reconstruction at 2 samples per symbol and the supported
-rotation rate of 112 krad/s are properties of the design, stated in the datapath and LMS loop
-specifications and in the design review.
+flow document, section 8); the views were not timed at a chip top; the six memory macros have no
+layout in the kit and are empty cells in the GDS; the 22 excepted endpoints more than in release 1.0
+(6,800 against 6,778) were not traced. The noise-free X symbol error floor of the reconstruction at 2
+samples per symbol and the supported rotation rate of 112 krad/s are properties of the design,
+stated in the datapath and LMS loop specifications and in the design review.
 
-### Release 1.1 in progress
-
-Release 1.1 is to draw at most 91.8 mW with every target of release 1.0 held; the sign-off judges
-the figure as a goal (signoff/kkrx_slice.toml). It is not made yet. Its first attempt, run 17 at
-commit 971e34d with the routed ECO of later commits (runs/14-power-runs-16-to-19.rst), read 91.10 mW
-in the sign-off's power check, 10.7% below release 1.0, but missed setup at SS after routing
-(-11.6 ps) and the core_clk skew (95.2 ps, from the gated tap store memory's clock pin); the whole
-sign-off was not run on it. The breakdown before and after, the plan and the changes are in the
-flow document, section 11, and runs/power_breakdown_run17.rpt. The gate's placement in the tree is
-given a feed of its own, and the tree stage gained useful skew. The second attempt, run 20 at
-commit 8c37093 (runs/15-power-run-20.rst), passed its whole sign-off but for the two checks that
-compare with release 1.0 (committed views and recorded figures), at 91.16 mW with 7 of 7 planted
-faults caught, hold +5.2 ps at FF in both modes and core_clk skew 50.2 ps; it missed the setup
-margin (+1.7 ps against +5 ps after the routed ECO) and core_clk insertion (301.1 ps against
-300 ps). The third attempt, run 21 at commit 0d5f225 (runs/16-power-run-21.rst), buffered the clock
-trunk and balanced the branches by their drivers' flavour; its tree stage and global route ended
-better than run 20's, but after the routed ECO the flow's own setup margin was +0.5 ps and func hold
-at FF +2.8 ps, both against +5 ps, and its sign-off was not read. The fourth attempt, run 22 at
-commit 743105f (runs/17-power-run-22.rst), raised the hold margin, which brought func hold at FF to
-+10.6 ps after routing, but its tap limit cost setup (-10.6 ps after the routed ECO) and was
-withdrawn; it was not signed off. The fifth attempt, run 23 (runs/18-power-run-23.rst), keeps run
-21's stages and adds two steps to the routed ECO, which swap flavours only: a clock trim of the
-core_clk leaves, which took the skew from 60.6 to 49.2 ps at SS, and a register flavour step for
-the scan flops that the repair may not swap, and after the routed ECO its setup at SS was +5.2 ps and
-its hold at FF +7.1 ps in both modes, all three within the +5 ps that release 1.1 is to hold, and
-the clock check read core_clk 244.4 to 293.5 ps at SS. Its sign-off, read before it ended, failed
-the clock slew limit at one pin (60.163 ps against 60 ps at TT), below a capture gate leaf that the
-clock trim had not swapped, and its goals check passed (power_mw within 91.8 mW, the figure not
-read). Release 1.1 is therefore not made, its views are not committed, and the figures of the
-table above remain those of release 1.0.
-
-Run 24 (runs/19-run-24.rst) lays out the repaired RTL of commit 6756f46 from a clean clone, with
-two faults of the flow fixed on the way (a scan band edge that left a synchronizer first stage
-alone in a run, and an underflow of the global router's incremental usage count). It routed with
-no overflow and no marker, but after detailed routing it missed setup at SS by 22.2 ps, in the same
-two groups that bound runs 21 and 23 (the carrier removal and soft value of u_mimo, and the
-running mean of u_lms), and the routed ECO brought that to -8.2 ps. The
-repaired RTL is therefore not yet signed off in layout, and release 1.1 is not made; the figures
-of the table above remain those of release 1.0, whose RTL lacks the three repairs. Its sign-off
-failed on that setup miss, on 11 pins above the slew limit at SS on one net (whose driver the
-routed ECO had made slower for hold, which its new slew repair undoes), and on the comparisons with
-release 1.0; every other check passed, and its power was 90.984 mW, within the 91.8 mW of
-release 1.1.
+Earlier attempts at release 1.1 (runs 17 and 19 to 24) are recorded in runs/ and listed in
+runs/runs.rst: each missed setup at SS after the routed ECO, the flow's +5 ps margins, the core_clk
+insertion or the clock slew limit at one point, and run 24 laid out the repaired RTL with -8.2 ps at
+SS after its routed ECO.
 
 Release 1.0 stays buildable: `git checkout 112500e` and `make signoff` from an empty build folder
-rebuild it, as run 16 did, with SIGNOFF PASS and the figures of run 15 to the digit.
+rebuild it, as run 16 did, with SIGNOFF PASS and the figures of run 15 to the digit. Release 1.0's
+RTL lacks the three repairs.
 
 Since release 1.0 the own checks print a pending key only on a failing line, the memory pins get
 10 ps more hold margin in every hold repair, the timing views are written before any report (the
@@ -142,7 +126,9 @@ and the second review's case S5). Its synthesis in run 13 gave 117,351 cells and
 frozen core. A second change came for release 1.1: commit ed7762e clocks the tap store memory
 through a clock gate, since its view draws clock power on every edge (3.5 mW of release 1.0's
 power). Commits a272f25 and 6756f46 changed the RTL after release 1.0 for three faults of the
-function, each with a testbench case, and 92e151b made their two identical counters one module.
+function, each with a testbench case, 92e151b made their two identical counters one module, and
+13061b4 shortened the soft stage of u_mimo and the running mean of u_lms without a change of
+behaviour, for setup at SS.
 The specification (section 6) lists every change with its reason.
 
 ## Tools
