@@ -36,7 +36,7 @@ off**; release 1.1 is the current one, and the README's other sections describe 
 |---|---|---|---|---|
 | Timing at sign-off, func and shift, SS/TT/FF, extracted | no negative slack | met in every mode and corner: setup func SS +12.4 ps, hold +8.2 ps | met: setup func SS +6.6 ps, hold func and shift FF +5.2 ps | whole sign-off (slack) |
 | Flow's own extracted timing after the routed ECO | +5 ps margin | setup func SS +12.4 ps; hold func FF +8.2 ps, shift FF +8.2 ps | setup +6.6 ps; hold func FF +5.2 ps, shift FF +5.6 ps | route_eco.rpt |
-| Memory data pins, hold after the routed ECO | figure only | +15.9 ps, func and shift | +5.2 ps (func, a capture memory's wd_in) | route_eco.rpt |
+| Memory data pins, hold at FF | figure only | +15.9 ps, func and shift, after the routed ECO | +5.2 ps (func, a capture memory's wd_in, the design's worst hold) | route_eco.rpt (1.1); sign-off slack (1.0) |
 | Routed design | no overflow, no router marker, no DRC | 0 overflow (18.91% used); 0 markers; deck DRC and lvs passed | 0 overflow (18.8%); 0 markers; DRC and lvs passed | run record |
 | core_clk insertion and skew at SS | 350 ps and 80 ps (targets 300 and 60) | 238.7 to 297.9 ps, skew 59.2 ps | 233.9 to 274.6 ps, skew 40.6 ps | make check-clocks on the final database, extracted |
 | scan_clk in shift at SS | 350 ps and 80 ps | 237.8 to 297.0 ps, skew 59.2 ps | 233.1 to 273.8 ps, skew 40.6 ps | same |
@@ -76,8 +76,7 @@ the flow document, section 11.1) and after (runs/power_breakdown_run25.rpt) is g
 `make power-breakdown`. The saving comes from the clock tree, whose buffers are now sized to their
 loads (leaves in LVT, upper levels BUFx12f) where release 1.0 had a BUFx16f SLVT at every level, and
 from the clock gate of the tap store memory (commit ed7762e), whose view draws clock power on every
-edge (flow document, sections 11.2 and 11.8). In run 25 the routed
-ECO's threshold recovery undid both of its rounds, because the worst setup slack of the design fell
+edge (flow document, sections 11.2 and 11.8). In run 25 the routed ECO's threshold recovery undid both of its rounds, because the worst setup slack of the design fell
 from 12.4 to 11.1 ps after each, below its floor of 15 ps, so no threshold was recovered there; the
 endpoint that lost the 1.3 ps was not traced.
 
