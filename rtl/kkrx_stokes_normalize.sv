@@ -182,8 +182,13 @@ module kkrx_stokes_normalize #(
 
     // The carrier condition needs 3/4 of the carrier power on lane 0, a carrier
     // to signal estimate of 8 (9 dB) or more and a minimum carrier power.
+    // V0 - M reaches 65,535, so four times it is compared at 20 bits.
+    logic signed [19:0] difference_scaled;
+
+    assign difference_scaled = {difference, 2'b00};
+
     assign condition = ($signed({v1[15], v1, 1'b0}) >= $signed({2'd0, magnitude}))
-                       & ($signed({2'd0, magnitude}) >= (difference <<< 2))
+                       & ($signed({4'd0, magnitude}) >= difference_scaled)
                        & (magnitude >= MINIMUM_CARRIER);
 
     function automatic logic signed [15:0] cross_value(input logic [19:0] high, input logic negative);
