@@ -93,12 +93,12 @@ the last column also says what the named run does not show.
                                                                                                                 rejected when its own window holds more
                                                                                                                 than LOCK_LIMIT misses (129 to 132 in one
                                                                                                                 burst on the pdl channel)
-   T2     ADAPT written to 1 in an ACQUIRE entered    medium    The write starts the trial of the set as it     test=adapt: steps to the twisted and
-          with ADAPT 0 by a rollback or a TAP_LOAD              stands, with no adaptation until the next lock  stepped channels with ADAPT set 600 and
-          adapted the stale set at once, with no                window gives LOCK or ESTIMATE (control          2,245 cycles after the loss, and a
-          trial. After a channel step the loop                  specification, section 3.1)                     TAP_LOAD with ADAPT set 300 cycles after
-          locked with Y carrying no data, or missed                                                             it. State bench, later ADAPT after a
-          lock until ACQUIRE_TIMEOUT                                                                            rollback and a host load
+   T2     ADAPT written to 1 in an ACQUIRE entered    medium    The write starts the trial of the set as it     test=outage (its later-ADAPT cases):
+          with ADAPT 0 by a rollback or a TAP_LOAD              stands, with no adaptation until the next lock  steps to the twisted and stepped channels
+          adapted the stale set at once, with no                window gives LOCK or ESTIMATE (control          with ADAPT set 600 and 2,245 cycles after
+          trial. After a channel step the loop                  specification, section 3.1)                     the loss, and a TAP_LOAD with ADAPT set
+          locked with Y carrying no data, or missed                                                             300 cycles after it. State bench, later
+          lock until ACQUIRE_TIMEOUT                                                                            ADAPT after a rollback and a host load
    T3     The transition table put lock and the       low       Table order follows the RTL: TAP_LOAD ahead     Documents only
           tried set ahead of a TAP_LOAD completed in            of lock and of the tried set
           the same cycle, the RTL the other way
