@@ -77,7 +77,8 @@ of the carrier power falls on lane 0, which is a Jones rotation of the carrier o
 the carrier-to-signal ratio seen in the averaged Stokes vector is 9 dB or more, and when the mean
 carrier power on the lanes is 16 codes or more. In the quantities of section 3.2 the tests are
 2 V1 >= M, M >= 4 (V0 - M) and M >= 2,048 (16 codes). The second is 9 dB of carrier over the X data
-when X and Y carry equal power. u_stokes checks the condition with every estimate. When
+when X and Y carry equal power. The tests are exact over the whole input range, where 4 (V0 - M) reaches
+262,140. u_stokes checks the condition with every estimate. When
 it fails, carrier_ok is 0, no seed is loaded and the receiver stays in ESTIMATE, so there is no lock and
 STATUS.CARRIER_OK shows the cause. A channel that leaves the condition while locked loses lock through
 the lock detector, and the receiver locks again once the condition holds.
@@ -463,8 +464,9 @@ The reference model is Python 3 with NumPy. The model files are listed below.
 tests/unit/recon/run.py drives kkrx_recon in Verilator (or Icarus with ``--icarus``) with 4096 cycles of
 channel words, full-range random words and gaps in aligned_valid, and compares every output in every
 cycle with the model, for HILBERT_TAPS of 16, 12 and 24. tests/unit/stokes/run.py drives kkrx_stokes
-with five estimates (steady, beyond the carrier condition, PDL with gaps, an estimate cut short by a new
-start, and a second block without signal) and compares seed, seed_carrier, carrier_ok and the cycle of
+with six estimates (steady, beyond the carrier condition, PDL with gaps, an estimate cut short by a new
+start, a second block without signal, and a Y field far stronger than the carrier, which fails the ratio
+test with V0 - M above 32,768) and compares seed, seed_carrier, carrier_ok and the cycle of
 seed_valid. The results of the last run are listed below.
 
 .. table:: Unit check results
@@ -475,7 +477,7 @@ seed_valid. The results of the last run are listed below.
    recon, 16 taps                      4049 cycles compared, 0 failed
    recon, 12 taps                      4055 cycles compared, 0 failed
    recon, 24 taps                      4037 cycles compared, 0 failed
-   stokes                              5 estimates, 0 failed, cycles exact
+   stokes                              6 estimates, 0 failed, cycles exact
    recon 16 taps and stokes, Icarus    same results
    verilator --lint-only -Wall         no warnings, kkrx_recon (12 to 24 taps) and kkrx_stokes
    ==================================  ===============================================

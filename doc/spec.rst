@@ -194,6 +194,12 @@ this outline. The changes since the freeze are listed below.
             instead of adapting it at once                  lock until ACQUIRE_TIMEOUT (the design
                                                             review's case T2, control specification,
                                                             section 3.1)
+   657b9a9  u_stokes compares M with 4 (V0 - M) at 20       the test was taken at 18 bits, so with
+            bits                                            V0 - M of 32,768 or more it wrapped
+                                                            negative and passed: a Y field far
+                                                            stronger than the carrier gave
+                                                            CARRIER_OK 1 and a seed (datapath
+                                                            specification, sections 1.3 and 3.2)
    =======  ==============================================  =========================================
 
 Synthesis of that RTL in run 13 gave 117,351 cells and 15,817 um2 of cells in the scan netlist,

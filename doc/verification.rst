@@ -189,6 +189,9 @@ turns the carrier by t, and P = diag(1, 10^(-3/20)), which is 3 dB of polarizati
    synthetic   lane 0 at 160 codes in every sample, lanes 1 and 2 random, generated
    carrier     lane 0 at 160 codes in every sample, lanes 1 and 2 at zero, generated
    constant    every sample of a lane at one value that the run sets, generated
+   strongy     lanes at 255, 0 and 0 codes, and in 33 of every 100 words at 64, 120 and
+               -120 codes or 64, -120 and 120 in turn, every sample of a word equal,
+               generated
    ==========  ======================================================================
 
 The generated channels are computed by the lane driver from the stream index. With a constant
@@ -225,7 +228,8 @@ range of stream indices with the markers kept, so that lock is lost without a mi
 The runs are listed below, with the findings of the design review that each one covers. Each run is
 named by its plusargs, and the signoff command adds +period_ns=0.8. The signoff command accepts at
 most twelve runs, so the core reset cases of S5 belong to the core reset run, the deskew case of S6 to
-the lane-pair run, the first locks, the bare carrier and the short outages to the PDL run, and the
+the lane-pair run, the first locks, the bare carrier, the strong Y field and the short outages to the
+PDL run, and the
 channel step and the later ADAPT cases to the outage run. These cases follow the last check of their
 run.
 
@@ -329,6 +333,12 @@ run.
                            9,120 cycles (Y phase sum too small) and up to 32 more, with
                            CARRIER_OK 1 and CARRIER_LEVEL 506. Then the nominal channel,
                            RESTART and a lock with correct symbols. Then a reset of every
+                           domain on the strongy channel, a Y field far stronger than the
+                           carrier (V0 - M of 34,538 to 40,387 in the model), which fails
+                           the ratio test of the carrier condition: ESTIMATE with
+                           CARRIER_OK 0 at every poll for 27,906 cycles (three estimate
+                           times), the taps unchanged and no lock, then a lock with
+                           correct symbols on the nominal channel. Then a reset of every
                            domain on the pdl channel and seven bursts of 60 to 300
                            corrupted lane words in LOCK, each after a save. Each loses
                            lock and rolls back, and LOCK returns with correct symbols
@@ -654,7 +664,17 @@ pass. Ten runs end in the same cycle and with the same symbol count as on bbbbf1
 The capture run ends 64 cycles later than before, with taps 1 and 2 moved by -202, +202, -201 and
 +202 codes in 807 cycles.
 
-.. table:: Runs on the RTL of commit 75c2993
+The strong Y case was appended to the PDL run after that. All twelve runs pass on the RTL of commit
+657b9a9, which takes the ratio test of the carrier condition at 20 bits, with the results below. The
+other eleven runs end in the same cycle and with the same symbol count as on 75c2993. On the RTL of
+75c2993 the PDL run fails in the new case, with STATUS 0x0000_00F2 (CARRIER_OK 1) 9,233 cycles into
+ESTIMATE and a seed in the taps (TAP0 0x3FD6), and passes every other case. Built with HILBERT_TAPS 12,
+the case passes on 657b9a9 and fails on 75c2993 in the same way, 9,226 cycles into ESTIMATE. At 12 taps
+the short outages of the same run miss their relock on both revisions, with one estimate and LOCK
+11,384 to 11,896 cycles after the loss. The cause is not traced, because the testbench is run at the
+design's 24 taps.
+
+.. table:: Runs on the RTL of commit 657b9a9
 
    ==============  ======  =======  ========  ========  =======
    Run             Result  Cycles   Symbols   X rate    CPU (s)
@@ -667,7 +687,7 @@ The capture run ends 64 cycles later than before, with taps 1 and 2 moved by -20
    test=testmode   pass     29,824    20,630  1.3e-2    0.17
    test=config     pass     11,423     3,360  0.7e-2    0.13
    test=capture    pass     54,642    21,412  1.3e-2    0.50
-   test=pdl        pass    105,161    34,146  1.3e-2    0.98
+   test=pdl        pass    148,427    38,198  1.3e-2    1.46
    test=yturn      pass     59,741     7,826  1.1e-2    0.58
    test=outage     pass    147,388    86,310  0.9e-2    1.37
    test=rollback   pass     26,687    17,530  1.4e-2    0.26

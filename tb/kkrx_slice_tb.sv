@@ -2531,6 +2531,52 @@ module kkrx_slice_tb;
         check_locked_status("data after the carrier without data");
     endtask
 
+    // A Y field far stronger than the carrier fails the ratio test of the carrier condition
+    // (V0 = 43,580 and M = 5,564 at f = 0.33), so every estimate fails and no seed is loaded.
+    localparam int STRONG_Y_ESTIMATES = 3;
+
+    task automatic strong_y();
+        logic [31:0] status;
+        logic [15:0] held [12];
+        logic [15:0] taps [12];
+        longint      start;
+        longint      start_entries;
+
+        pause_checks();
+        reset_all(CHANNEL_STRONG_Y);
+        start = cycle;
+        read_status(status);
+        while (status[2:0] == STATE_ALIGN && cycle - start < longint'(ALIGN_LIMIT))
+            read_status(status);
+        if (status[2:0] != STATE_ESTIMATE)
+            fail($sformatf("strong Y: STATUS %h, expected ESTIMATE after ALIGN", status));
+        read_taps(held);
+        start_entries = lock_entries;
+        start = cycle;
+        while (cycle - start < longint'(STRONG_Y_ESTIMATES * ESTIMATE_CYCLES)) begin
+            if (status[2:0] != STATE_ESTIMATE || status[STATUS_CARRIER_OK]) begin
+                fail($sformatf("strong Y: STATUS %h %0d cycles into ESTIMATE, expected ESTIMATE with CARRIER_OK 0",
+                               status, cycle - start));
+                break;
+            end
+            read_status(status);
+        end
+        read_taps(taps);
+        for (int tap = 0; tap < 12; tap++)
+            if (taps[tap] != held[tap])
+                fail($sformatf("strong Y: TAP%0d changed from %h to %h, expected no seed", tap, held[tap], taps[tap]));
+        if (lock_entries != start_entries)
+            fail("strong Y: receiver locked beyond the carrier condition");
+        note($sformatf("strong Y: ESTIMATE with CARRIER_OK 0 for %0d cycles, STATUS %h", cycle - start, status));
+
+        switch_channel(CHANNEL_NOMINAL);
+        resume_checks();
+        wait_sync(LOCK_LIMIT, "carrier condition met after the strong Y field");
+        set_yturn();
+        wait_cycles(LOCKED_WINDOW);
+        check_locked_status("after the strong Y field");
+    endtask
+
     // ==================================================================
     // Channel step in LOCK
     // ==================================================================
@@ -2830,6 +2876,7 @@ module kkrx_slice_tb;
         first_lock("first lock, default ACQUIRE_TIMEOUT", ACQUIRE_TIMEOUT_RESET);
         first_lock("first lock, ACQUIRE_TIMEOUT 0", 32'h0);
         bare_carrier();
+        strong_y();
         short_outages();
     endtask
 

@@ -115,6 +115,8 @@ module kkrx_tb_lane
             data = synthetic_word(LANE, stream_index, channel == CHANNEL_SYNTHETIC);
         end else if (channel == CHANNEL_CONSTANT) begin
             data = {4{constant_sample}};
+        end else if (channel == CHANNEL_STRONG_Y) begin
+            data = strong_y_word(LANE, stream_index);
         end else begin
             data = vectors[channel * VECTOR_WORDS + word_index];
         end

@@ -32,6 +32,9 @@ package kkrx_tb_pkg;
     // Also generated, with every sample of a lane at one value set per lane.
     localparam int CHANNEL_CONSTANT     = 11;
 
+    // Also generated: a carrier on X, and a Y field far stronger than it in 33 of every 100 words.
+    localparam int CHANNEL_STRONG_Y     = 12;
+
     function automatic string channel_name(input int channel);
         case (channel)
             CHANNEL_NOMINAL:      return "nominal";
@@ -45,6 +48,7 @@ package kkrx_tb_pkg;
             CHANNEL_SYNTHETIC:    return "synthetic";
             CHANNEL_CARRIER_ONLY: return "carrier";
             CHANNEL_CONSTANT:     return "constant";
+            CHANNEL_STRONG_Y:     return "strongy";
             default:              return "nocarrier";
         endcase
     endfunction
@@ -175,6 +179,29 @@ package kkrx_tb_pkg;
         hash = hash * 32'h2C1B_3C6D;
         hash = hash ^ (hash >> 12);
         return hash;
+    endfunction
+
+    // Lane word of the strong-Y channel. Word k carries Y when floor((k + 1) f) > floor(k f), with
+    // f = 0.33, and the Y words alternate in sign. The four samples of a word are equal.
+    function automatic logic [31:0] strong_y_word(input int lane, input longint index);
+        int         position;
+        int         count_now;
+        int         count_next;
+        logic [7:0] sample;
+        position = int'(index % 200);
+        if (position < 0)
+            position = position + 200;
+        count_now = (position * 33) / 100;
+        count_next = ((position + 1) * 33) / 100;
+        if (count_next == count_now)
+            sample = (lane == 0) ? 8'd255 : 8'd0;
+        else if (lane == 0)
+            sample = 8'd64;
+        else if (count_next[0] ^ (lane == 2))
+            sample = 8'd120;
+        else
+            sample = -8'sd120;
+        return {4{sample}};
     endfunction
 
     // ------------------------------------------------------------------

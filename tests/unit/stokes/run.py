@@ -17,12 +17,29 @@ import recon
 import stokes
 
 BUILD = ROOT / "build" / "dsp" / "unit" / "stokes"
-CYCLES = 45056
+CYCLES = 55296
 
 
 def channel_w(name, count):
     _, lanes, _ = channel.scenario(name, 2 * count)
     words = [channel.pack_words(lane) for lane in lanes]
+    w, _, _ = recon.reconstruct(*words)
+    return w[:, 0, :]
+
+
+def strong_y_w(count):
+    """Carrier on X and, in 33 of every 100 words, a Y field far stronger than it."""
+    samples = np.zeros((3, count), np.int64)
+    for word in range(count):
+        before = (word * 33) // 100
+        after = ((word + 1) * 33) // 100
+        if after == before:
+            samples[:, word] = (255, 0, 0)
+        elif after % 2:
+            samples[:, word] = (64, 120, -120)
+        else:
+            samples[:, word] = (64, -120, 120)
+    words = [channel.pack_words(np.repeat(lane, channel.SAMPLES_PER_WORD)) for lane in samples]
     w, _, _ = recon.reconstruct(*words)
     return w[:, 0, :]
 
@@ -55,6 +72,10 @@ def stimulus(generator):
     # Carrier block, then nothing for the Y phase
     w[34600:39800] = channel_w("noisy", 5200)
     start[34600] = True
+
+    # Y far stronger than the carrier, beyond the ratio test
+    w[45056:55296] = strong_y_w(10240)
+    start[45056] = True
     return start, valid, w
 
 
