@@ -2531,6 +2531,30 @@ module kkrx_slice_tb;
         check_locked_status("data after the carrier without data");
     endtask
 
+    // Every estimate must fail for the given time, from the STATUS last read, and no seed may reach
+    // the taps.
+    task automatic expect_failed_estimates(input string what, input logic [31:0] last_status, input int cycles,
+                                           input logic [15:0] held [12]);
+        logic [31:0] status;
+        logic [15:0] taps [12];
+        longint      start;
+        status = last_status;
+        start = cycle;
+        while (cycle - start < longint'(cycles)) begin
+            if (status[2:0] != STATE_ESTIMATE || status[STATUS_CARRIER_OK]) begin
+                fail($sformatf("%s: STATUS %h %0d cycles on, expected ESTIMATE with CARRIER_OK 0", what, status,
+                               cycle - start));
+                break;
+            end
+            read_status(status);
+        end
+        read_taps(taps);
+        for (int tap = 0; tap < 12; tap++)
+            if (taps[tap] != held[tap])
+                fail($sformatf("%s: TAP%0d changed from %h to %h while every estimate failed", what, tap, held[tap],
+                               taps[tap]));
+    endtask
+
     // A Y field far stronger than the carrier fails the ratio test of the carrier condition
     // (V0 = 43,580 and M = 5,564 at f = 0.33), so every estimate fails and no seed is loaded.
     localparam int STRONG_Y_ESTIMATES = 3;
@@ -2538,7 +2562,6 @@ module kkrx_slice_tb;
     task automatic strong_y();
         logic [31:0] status;
         logic [15:0] held [12];
-        logic [15:0] taps [12];
         longint      start;
         longint      start_entries;
 
@@ -2553,21 +2576,10 @@ module kkrx_slice_tb;
         read_taps(held);
         start_entries = lock_entries;
         start = cycle;
-        while (cycle - start < longint'(STRONG_Y_ESTIMATES * ESTIMATE_CYCLES)) begin
-            if (status[2:0] != STATE_ESTIMATE || status[STATUS_CARRIER_OK]) begin
-                fail($sformatf("strong Y: STATUS %h %0d cycles into ESTIMATE, expected ESTIMATE with CARRIER_OK 0",
-                               status, cycle - start));
-                break;
-            end
-            read_status(status);
-        end
-        read_taps(taps);
-        for (int tap = 0; tap < 12; tap++)
-            if (taps[tap] != held[tap])
-                fail($sformatf("strong Y: TAP%0d changed from %h to %h, expected no seed", tap, held[tap], taps[tap]));
+        expect_failed_estimates("strong Y", status, STRONG_Y_ESTIMATES * ESTIMATE_CYCLES, held);
         if (lock_entries != start_entries)
             fail("strong Y: receiver locked beyond the carrier condition");
-        note($sformatf("strong Y: ESTIMATE with CARRIER_OK 0 for %0d cycles, STATUS %h", cycle - start, status));
+        note($sformatf("strong Y: ESTIMATE with CARRIER_OK 0 for %0d cycles", cycle - start));
 
         switch_channel(CHANNEL_NOMINAL);
         resume_checks();
@@ -2885,7 +2897,6 @@ module kkrx_slice_tb;
         logic [31:0] value;
         logic [31:0] status;
         logic [15:0] held [12];
-        logic [15:0] taps [12];
         longint      start;
         longint      start_exits;
 
@@ -2932,18 +2943,7 @@ module kkrx_slice_tb;
         start = cycle;
         while (!(status[2:0] == STATE_ESTIMATE && !status[STATUS_CARRIER_OK]) && cycle - start < ESTIMATE_CYCLES)
             read_status(status);
-        start = cycle;
-        while (cycle - start < 6000) begin
-            if (status[2:0] != STATE_ESTIMATE || status[STATUS_CARRIER_OK]) begin
-                fail($sformatf("STATUS %h beyond the carrier condition, expected ESTIMATE with CARRIER_OK 0", status));
-                break;
-            end
-            read_status(status);
-        end
-        read_taps(taps);
-        for (int tap = 0; tap < 12; tap++)
-            if (taps[tap] != held[tap])
-                fail($sformatf("TAP%0d changed from %h to %h while every estimate failed", tap, held[tap], taps[tap]));
+        expect_failed_estimates("beyond the carrier condition", status, 6000, held);
 
         switch_channel(CHANNEL_YTURN);
         resume_checks();
