@@ -661,6 +661,15 @@ hold both, and repairs setup and hold once more on the global routes, legalizing
 resized cells. The scan order at synchronizers and the macro clock drivers that it made in run 12
 now belong to the stitch and the tree stage.
 
+Before that repair, the ECO stage gives useful skew once more, on the global-route estimate, to
+every leaf of core_clk whose registers capture a setup miss, under the rules of the tree stage
+(section 7.2) with two changes: any miss counts, and the latest register clock is the one at global
+route. In run 27 the worst path after global routing (-23.7 ps) ran through the 24-bit adder of
+u_stokes.sum0, all SLVT, from one leaf of the estimator's gated tree to another, and the repair
+alone ended at -20.1 ps. With the step, 12 leaves took a delay cell, the sum0 leaf among them, and
+the stage ended at -10.1 ps (TNS -18.1 ps) on u_mimo. The leaves and slacks are in
+eco_useful_skew.rpt.
+
 Every macro has its pins as 24 nm M4 stubs on its west edge. The floorplan puts them on M4 tracks
 and the macro's west edge 6 nm past an M5 track (section 4.2). In run 12 they lay between tracks, and
 the router found 779 pins off its grid, could not reach three pins of the tap store (DRT-0255), and
