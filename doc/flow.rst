@@ -978,7 +978,9 @@ tap store gate of the attempts above, and the routed ECO's clock trim and regist
 run 23. Its setup at SS after the routed ECO (+12.4 ps) came from the RTL (13061b4, the soft stage
 of u_mimo and the running mean of u_lms), not from the flow. The threshold recovery of section
 11.3 undid both of its rounds in run 25, because the worst setup slack fell from 12.4 ps to 11.1 ps
-after each, below its start and the floor of 15 ps, so release 1.1 has no recovered thresholds. The
+after each, below its start and the floor of 15 ps, so release 1.1 has no recovered thresholds. In
+run 27 (release 1.3) it kept both rounds, 5,420 cells slower in the end at a worst setup slack of
+12.4 ps, and the sign-off read 90.86 mW. The
 breakdown of ``make power-breakdown`` on its release sign-off (runs/power_breakdown_run25.rpt)
 against that of release 1.0 (section 11.1):
 

@@ -150,21 +150,21 @@ insertion of each clock is given below from the clock tree arcs of the Liberty m
 (min_clock_tree_path and max_clock_tree_path, rising edge), from the clock pin to the register clock
 pins.
 
-.. table:: Clock insertion from the pin, rising edge (run 26 Liberty models, make view-summary)
+.. table:: Clock insertion from the pin, rising edge (run 27 Liberty models, make view-summary)
 
    ==========  ===========  ===========  ===========  ===========
    Clock       SS min (ps)  SS max (ps)  FF min (ps)  FF max (ps)
    ==========  ===========  ===========  ===========  ===========
-   core_clk    206.9        270.7        131.3        176.6
-   lane_clk0   93.7         109.8        57.4         68.5
-   lane_clk1   92.8         106.2        57.5         65.6
-   lane_clk2   97.2         112.6        60.7         71.1
+   core_clk    218.2        282.7        136.9        185.5
+   lane_clk0   95.0         109.7        58.5         67.5
+   lane_clk1   94.5         107.6        58.2         66.2
+   lane_clk2   96.2         111.3        58.2         68.7
    ==========  ===========  ===========  ===========  ===========
 
 The figures carry no derate, because write_timing_model sets the derates of the constraints aside while
 it writes a model (section 5.4). The models count no driving cell at the clock pins. The slice's clock
 check drives each port with a BUFx4 and applies the late derate to all sinks, and on the final database
-of run 26 it read 236.6 to 288.1 ps for core_clk at SS (skew 51.4 ps), within the 350 ps limit and the
+of run 27 it read 249.1 to 300.6 ps for core_clk at SS (skew 51.5 ps), within the 350 ps limit and the
 300 ps target. The lane inputs count from their lane clock at the pin, so the die-to-die receiver needs
 no balance against the lane trees.
 
@@ -188,30 +188,30 @@ The models give each input a setup and a hold constraint and each output a delay
 rising edge of the clock at its pin, so the insertion above is part of each figure. The worst
 constraints of each input group are listed below.
 
-.. table:: Input constraints at the pins (run 26 Liberty models, make view-summary)
+.. table:: Input constraints at the pins (run 27 Liberty models, make view-summary)
 
    ===============================  ==========  ==============  =============  ==============  =============
    Ports                            Clock       SS setup (ps)   SS hold (ps)   FF setup (ps)   FF hold (ps)
    ===============================  ==========  ==============  =============  ==============  =============
-   lane0_data, lane0_marker         lane_clk0   87.9            -20.6          27.5            6.6
-   lane1_data, lane1_marker         lane_clk1   86.2            -18.6          26.4            7.9
-   lane2_data, lane2_marker         lane_clk2   92.7            -25.8          29.3            5.9
-   cfg_data, cfg_valid              core_clk    77.0            156.0          12.5            122.3
+   lane0_data, lane0_marker         lane_clk0   94.8            -28.5          30.0            4.3
+   lane1_data, lane1_marker         lane_clk1   94.4            -25.4          29.7            4.6
+   lane2_data, lane2_marker         lane_clk2   113.1           -38.4          35.0            -1.0
+   cfg_data, cfg_valid              core_clk    89.5            143.3          7.1             116.0
    ===============================  ==========  ==============  =============  ==============  =============
 
-The lane window of 40 ps to 360 ps therefore leaves at least 32.1 ps of hold margin (lane 1 at FF) and
-347.3 ps of setup margin (lane 2 at SS). The configuration inputs must be held well after the core_clk
+The lane window of 40 ps to 360 ps therefore leaves at least 35.4 ps of hold margin (lane 1 at FF) and
+326.9 ps of setup margin (lane 2 at SS). The configuration inputs must be held well after the core_clk
 edge at the pin, because the slice's registers see that edge after its insertion. The output delays at
 the smallest load of the tables (2.88 fF) are listed below. They are the first values of the tables,
 which hold 5 fF of load that the chip does not add (section 5.4).
 
-.. table:: Output delays at the pins (run 26 Liberty models, make view-summary)
+.. table:: Output delays at the pins (run 27 Liberty models, make view-summary)
 
    ===============================  ==========  ==============  ==============
    Ports                            Clock       SS (ps)         FF (ps)
    ===============================  ==========  ==============  ==============
-   sym_data, sym_valid, sym_type    core_clk    368.2 to 448.1  225.1 to 259.2
-   cfg_ready                        core_clk    406.4 to 407.9  249.6 to 249.7
+   sym_data, sym_valid, sym_type    core_clk    371.9 to 476.7  226.5 to 271.2
+   cfg_ready                        core_clk    422.3 to 423.7  256.4 to 256.4
    ===============================  ==========  ==============  ==============
 
 scan_out has no arc in the models, because scan_en holds it at 0 in functional mode.
@@ -252,9 +252,9 @@ write_timing_model sets the derates of the constraints aside while it writes a m
 carry no OCV derate and the judged flat figures are taken without them. The chip top must apply its own
 derate, and note that a derate of cell delays reaches the model's delay arcs but not its setup and hold
 constraints. The flat figures with the derates of the constraints are printed beside the others. On
-run 26 at SS the setup of cfg_data grows from 77.0 ps to 102.6 ps with them and the latest core_clk
-insertion from 270.7 ps to 284.2 ps. At FF the hold of lane 1 grows from 7.9 ps to 14.1 ps, which
-leaves 25.9 ps of the 40 ps window.
+run 27 at SS the setup of cfg_data grows from 89.5 ps to 116.9 ps with them and the latest core_clk
+insertion from 282.7 ps to 296.8 ps. At FF the hold of lane 1 grows from 4.6 ps to 11.1 ps, which
+leaves 28.9 ps of the 40 ps window.
 
 The differences of run 16 are listed below, model less flat. Run 16 rebuilt release 1.0 (commit 112500e)
 from a clean checkout, and its SS and FF models are equal byte for byte to the committed ones of run 15.
@@ -279,11 +279,10 @@ SS. As the chip top reads them, the output delays of the committed models of rel
 pessimistic by 7.5 ps to 8.4 ps at SS and 4.0 ps to 5.3 ps at FF. flow/timing_view.tcl now writes the
 model before any report. The SS and FF models that it wrote from run 16's final database passed
 ``make view-compare``: all 40 rows lay within the tolerance, the largest difference being that of
-cfg_ready at FF, -2.7 ps. The committed models are now those of run 26 (release 1.2), written by the
-same script. ``make view-compare`` on run 26's final database passed with all 40 rows within the
+cfg_ready at FF, -2.7 ps. The committed models are now those of run 27 (release 1.3), written by the
+same script. ``make view-compare`` on run 27's final database passed with all 40 rows within the
 tolerance: inputs and clock insertion 0.0 ps apart, sym_data, sym_valid and sym_type -0.2 ps to
--1.4 ps, and cfg_ready -3.9 ps at SS and -4.7 ps at FF, the largest difference. On run 25 (release
-1.1) the largest was -1.3 ps at cfg_ready; the difference was not traced. ``make view-compare-bad`` shows the comparison failing on a model whose lane
+-1.2 ps, and cfg_ready -1.1 ps to -1.3 ps, the largest difference (output max at SS). ``make view-compare-bad`` shows the comparison failing on a model whose lane
 1 setup arcs are moved by 50 ps and on a flat report that stops before its end.
 
 6. Resets
@@ -392,11 +391,11 @@ The chains shift at 100 MHz on scan_clk (10 ns) with a tester budget of 2 ns eac
 scan_out. The scan flops are SDFH cells, whose output is QN, so a chain inverts once at each flop. A
 lockup latch (DLLx1, named scan_lockup_*) stands wherever a chain passes from one clock tree to another,
 23 in all in run 25, and these add no shift cycle. scan_out is gated by scan_en and stays 0 in
-functional mode. The scan shift simulation of the run 26 final netlist shifted a pattern through all
-eight chains (1,731 and 1,732 flops) and passed. Hold in shift mode is met at every corner of run 26's
-sign-off (worst +6.4 ps at FF in the flow's own timing after the routed ECO, and the sign-off's worst
-hold +6.2 ps in shift and +6.0 ps in func). The synchronizer inputs, which missed by 4.1 ps in run 14,
-held at least +17.4 ps at FF in run 15; their figure in run 26 was not read apart.
+functional mode. The scan shift simulation of the run 27 final netlist shifted a pattern through all eight chains (1,731 and 1,732 flops) and passed. Hold in shift
+mode is met at every corner of run 27's sign-off (worst +9.9 ps at FF in the flow's own timing after
+the routed ECO, and the sign-off's worst hold +9.9 ps in shift and +9.9 ps in func). The
+synchronizer inputs, which missed by 4.1 ps in run 14, held at least +17.4 ps at FF in run 15; their
+figure in run 27 was not read apart.
 
 With test_mode at 1 and scan_en at 0 the whole slice runs on scan_clk. Only the shift mode is signed off
 in test, and capture timing is not judged.
@@ -404,27 +403,28 @@ in test, and capture timing is not judged.
 10. Status of the views
 =======================
 
-``make views`` ran on the final database of run 26 (release 1.2), with 4 threads a session. The
-abstract and the three models were committed from this build (2713cf2). The results are listed below.
+``make views`` ran on the final database of run 27 (release 1.3), with 4 threads a session. The
+three models were committed from this build (3df2ac1), and the abstract came out equal to run 26's.
+The results are listed below.
 
-.. table:: Runs on the views of run 26, and earlier runs where named
+.. table:: Runs on the views of run 27, and earlier runs where named
 
    ======================================  ======================================================
    Item                                    Result
    ======================================  ======================================================
-   make check-lef-pins                     PASS, 197 ports equal (run 26)
+   make check-lef-pins                     PASS, 197 ports equal (run 27)
    make check-lef-pins-bad                 the check fails on a missing LEF and on a LEF with
                                            sym_valid moved by 0.48 um (run 12)
    signoff rebuilt on these views          PASS, the abstract and the three models (release
-                                           sign-off of run 26)
+                                           sign-off of run 27)
    two runs of make views                  LEF, Liberty, netlists and SDC equal byte for byte,
                                            SPEF equal apart from its date line (run 12, with 8
-                                           and 4 threads); not repeated on runs 15, 25 and 26
+                                           and 4 threads); not repeated on runs 15 and 25 to 27
    SPEF against the sign-off extraction    equal at SS and FF apart from the date line (run 12);
-                                           not repeated on runs 15, 25 and 26
+                                           not repeated on runs 15 and 25 to 27
    timing of the views at the chip top     not run
-   make view-compare                       PASS on the models of run 26, 40 rows within 5.5 ps,
-                                           largest -4.7 ps (section 5.4); FAIL at SS on the
+   make view-compare                       PASS on the models of run 27, 40 rows within 5.5 ps,
+                                           largest -1.3 ps (section 5.4); FAIL at SS on the
                                            models of release 1.0, output delays 7.5 ps to 8.4 ps
                                            late, and PASS on those that the corrected
                                            flow/timing_view.tcl wrote (run 16)
@@ -432,5 +432,5 @@ abstract and the three models were committed from this build (2713cf2). The resu
                                            50 ps and on a stopped flat report (run 16)
    ======================================  ======================================================
 
-The slice is signed off: the release sign-off of run 26 (release 1.2, commit 795389b) ended in
+The slice is signed off: the release sign-off of run 27 (release 1.3, commit 474ec69) ended in
 SIGNOFF PASS with nothing open, and the views above are those of that build.

@@ -747,7 +747,10 @@ trial of a loaded set, and the later ADAPT cases of the outage run), with an emp
 20 in the control logic (95.0 %). The survivors are three of the four listed below. The fourth, the
 quotient of u_stokes (mutant 12), was drawn again but set aside by the command's rule as one that
 changes only a RAM's idle pins, unused reads or order of words, or scan mode, and another mutant was
-drawn in its place. On commit 1a3f6aa the same checks gave 27 of 30 with all four as survivors.
+drawn in its place. On commit 1a3f6aa the same checks gave 27 of 30 with all four as survivors. On
+commit 205632c (the ratio test at 20 bits and the strong Y case of the PDL run) ``.ci/run`` gave
+99.3 % of lines (2,878 of 2,898) and branches (1,737 of 1,750), rtl_simulation_s 8.5 s, and the
+same mutant figures and survivors.
 
 The signoff command set 12 drawn mutants aside by rule, because each changes only the idle pins of a
 RAM, unused reads or order of words, or scan mode, and drew others in their place. Before the checks
@@ -821,8 +824,8 @@ started from an old quotient that was not zero, and that every one ended with th
 Every seed, CARRIER_OK and end of an estimate came in the same cycle as on the RTL.
 
 The runs above were made on the RTL only. The gate-level check of the signoff command ran in the
-release sign-off of run 26 at commit 2713cf2 and passed with 24 of 24 items, as in the sign-off of
-run 25 (release 1.1) and in the release sign-off of run 15 (commit 112500e), where it passed: every run of the testbench passed on the
+release sign-off of run 27 at commit 474ec69 and passed with 24 of 24 items, as in the sign-offs of
+runs 26 and 25 (releases 1.2 and 1.1) and in the release sign-off of run 15 (commit 112500e), where it passed: every run of the testbench passed on the
 synthesized netlist and on the final netlist, each from three random starts and from all ones.
 
 5. Own checks

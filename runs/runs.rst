@@ -44,6 +44,7 @@ iteration.
    24   6756f46  24    route_eco      -8.2      -0.02     8.2        0         0      34,504      117,983  10.9%
    25   13061b4  24    gds            12.4      0.00      8.2        0         0      34,504      116,326  13.7%
    26   75c2993  24    gds            12.6      0.00      7.4        0         0      34,504      116,305  12.9%
+   27   657b9a9  24    gds            12.4      0.00      9.9        0         0      34,504      116,549  12.4%
    ===  =======  ====  =============  ========  ========  =========  ========  =====  ==========  =======  =====
 
 The cells are those after synthesis for runs that stop there, and those after placement without
@@ -82,6 +83,8 @@ taps otherwise. Hold was not reported before run 06. The records are:
   its record and release sign-off: release 1.1, 91.33 mW; power_breakdown_run25.rpt and
   worst_paths.rpt belong to it
 - 21-run-26.rst: the later-ADAPT repair of commit 75c2993, the route_slew stage, and the sign-off
+- 22-run-27.rst: the ratio-test repair of commit 657b9a9, useful skew in the ECO stage, the record
+  and the release sign-off: release 1.3
 
 Run 11 is a trial of the clock tree and global routing stages on the placed database of run 10,
 with the old chain order, and its slack is that of two scan_in paths. Run 12 rebuilt everything;
@@ -90,7 +93,7 @@ final database are in its record. Run 23's slack is the flow's own extraction af
 stopped). The slack of runs 13 to 17, 19 and 20 is the flow's own extraction after the routed ECO
 (setup func SS), and their hold the worst of both modes (shift FF in runs 13 and 14, func FF in run
 15, both at FF in runs 17 and 20), in run 19 of func alone. The picture place.png shows the placed design of run 10 and
-layout.png the final layout of run 15, both with the power grid left out, and drop_map.png the
+layout.png the final layout of run 27, both with the power grid left out, and drop_map.png the
 static drop of run 15's sign-off (``make drop-map``). Run 13's sign-off gave no drop map, because its ir check stopped
 on the fault of the port flop names described in the run 14 record. They are made from the
 stages' pictures by ``make runs/place.png`` and ``make runs/layout.png``.

@@ -12,51 +12,50 @@ repository.
 
 ## Targets and results
 
-The table below compares the requirement's targets with the figures of release 1.2 and of release
-1.1. Each figure names the run (runs/) or check that produced it.
+The table below compares the requirement's targets with the figures of release 1.3 and of release
+1.2. Each figure names the run (runs/) or check that produced it.
 
-- Release 1.2 is commit 795389b, run 26 (runs/21-run-26.rst). Its RTL is that of commit
-  75c2993, in which a write of CONTROL.ADAPT 1 starts the trial of a set that is not a fresh seed.
-  Run 26 is `make gds power-sources` and `make views` in a clone of 75c2993 at 8 threads a stage from
-  an empty build folder, continued from its routed ECO with the route_slew stage (7d054e7), which
-  rewired one net that the routed ECO had left over its slew limit. The views of run 26 were committed
-  (2713cf2). The release sign-off at 2713cf2 passed every check but record, which found 6,802
-  excepted endpoints against release 1.1's 6,800. `signoff run --only exceptions,constrained
-  --record` renewed those figures in runs/signoff.csv (795389b); the other recorded figures are
-  still release 1.1's, and run 26's lie within 2% of them. `signoff run --release` at
-  795389b ended in SIGNOFF PASS (30 checks passed, nothing open).
-- Release 1.1 is commit 3777874, run 25 (runs/20-run-25.rst), from the RTL of commit 13061b4.
-- Release 1.0 is commit 112500e, run 15 (runs/13-release-run-15.rst), from the RTL of commit
-  d7a2478. Its figures are in that record and in the table of earlier versions of this file.
+- Release 1.3 is commit 474ec69, run 27 (runs/22-run-27.rst). Its RTL is that of commit 657b9a9,
+  which takes the ratio test of the carrier condition at 20 bits, and its flow that of commit
+  205632c, whose ECO stage gives useful skew on the global-route estimate. Run 27 is
+  `make gds power-sources` and `make views` at 8 threads a stage from an empty build folder, in a
+  clone of 657b9a9 that took flow/eco.tcl of 205632c after global routing, which no earlier stage
+  reads. The views of run 27 were committed (3df2ac1). `signoff run --record` renewed every figure
+  of runs/signoff.csv from run 27 (474ec69), and `signoff run --release` at 474ec69 ended in
+  SIGNOFF PASS (30 checks passed, nothing open).
+- Release 1.2 is commit 795389b, run 26 (runs/21-run-26.rst), from the RTL of commit 75c2993.
+- Release 1.1 is commit 3777874, run 25 (runs/20-run-25.rst), and release 1.0 commit 112500e,
+  run 15 (runs/13-release-run-15.rst). Their figures are in those records and in the tables of
+  earlier versions of this file.
 
-The slice is implemented flat, as one level, so its timing is flat. All three releases are **signed
-off**; release 1.2 is the current one, and the README's other sections describe it.
+The slice is implemented flat, as one level, so its timing is flat. All four releases are **signed
+off**; release 1.3 is the current one, and the README's other sections describe it.
 
-| Target | Limit | Release 1.2 (run 26, 795389b) | Release 1.1 (run 25, 3777874) | Source |
+| Target | Limit | Release 1.3 (run 27, 474ec69) | Release 1.2 (run 26, 795389b) | Source |
 |---|---|---|---|---|
-| Timing at sign-off, func and shift, SS/TT/FF, extracted | no negative slack | met in every mode and corner: setup func SS +12.5 ps, hold func FF +6.0 ps, shift FF +6.2 ps | met: setup func SS +12.4 ps, hold +8.2 ps | whole sign-off (slack) |
-| Flow's own extracted timing after the routed ECO | +5 ps margin | setup func SS +12.6 ps; hold func FF +7.4 ps, shift FF +6.4 ps | setup +12.4 ps; hold func FF +8.2 ps, shift FF +8.2 ps | route_eco.rpt |
-| Memory data pins, hold at FF | figure only | +12.2 ps, func and shift, after the routed ECO | +15.9 ps | route_eco.rpt |
-| Routed design | no overflow, no router marker, no DRC | 0 overflow (18.87% used); 0 markers after route and route_slew; deck DRC and lvs passed | 0 overflow (18.91%); 0 markers; DRC and lvs passed | run record |
-| Slew at every pin | Liberty limit (320 ps) | met; the rewired net's worst load 234.3 ps (368.3 ps before route_slew) | met | whole sign-off (electrical), route_slew.rpt |
-| core_clk insertion and skew at SS | 350 ps and 80 ps (targets 300 and 60) | 236.6 to 288.1 ps, skew 51.4 ps | 238.7 to 297.9 ps, skew 59.2 ps | make check-clocks on the final database, extracted |
-| scan_clk in shift at SS | 350 ps and 80 ps | 235.7 to 287.1 ps, skew 51.4 ps | 237.8 to 297.0 ps, skew 59.2 ps | same |
-| Lane trees at SS | 350 ps, 80 ps (plan 100 ps) | 118.5 to 134.6 ps, skew at most 8.1 ps | 118.3 to 137.6 ps, skew at most 11.1 ps | same |
-| Clock-pin slew | sign-off limit (60 ps at TT) | met, worst 59.7 ps | met | whole sign-off (clocks) |
-| Gray pointer buses, SS and FF | 600 ps, 200 ps spread | at most 207.3 ps and 68.9 ps at SS, 99.2 ps and 27.1 ps at FF (runs/gray_SS.rpt, runs/gray_FF.rpt) | 228.9 and 64.6 ps at SS, 109.6 and 27.8 ps at FF | make check-gray |
+| Timing at sign-off, func and shift, SS/TT/FF, extracted | no negative slack | met in every mode and corner: setup func SS +12.4 ps, hold func FF +9.9 ps, shift FF +9.9 ps | met: setup func SS +12.5 ps, hold func FF +6.0 ps, shift FF +6.2 ps | whole sign-off (slack) |
+| Flow's own extracted timing after the routed ECO | +5 ps margin | setup func SS +12.4 ps; hold func FF +9.9 ps, shift FF +9.9 ps | setup func SS +12.6 ps; hold func FF +7.4 ps, shift FF +6.4 ps | route_eco.rpt |
+| Memory data pins, hold at FF | figure only | +17.8 ps func, +19.3 ps shift, after the routed ECO | +12.2 ps | route_eco.rpt |
+| Routed design | no overflow, no router marker, no DRC | 0 overflow (18.75% used); 0 markers after route; deck DRC and lvs passed | 0 overflow (18.87%); 0 markers after route and route_slew; DRC and lvs passed | run record, whole sign-off (drc, lvs) |
+| Slew at every pin | Liberty limit (320 ps) | met; no net left over its limit by the routed ECO, so route_slew rewired none | met after route_slew (one net rewired) | whole sign-off (electrical), route_slew.rpt |
+| core_clk insertion and skew at SS | 350 ps and 80 ps (targets 300 and 60) | 249.1 to 300.6 ps, skew 51.5 ps | 236.6 to 288.1 ps, skew 51.4 ps | make check-clocks on the final database, extracted |
+| scan_clk in shift at SS | 350 ps and 80 ps | 241.8 to 299.8 ps, skew 58.0 ps | 235.7 to 287.1 ps, skew 51.4 ps | same |
+| Lane trees at SS | 350 ps, 80 ps (plan 100 ps) | 119.6 to 130.1 ps, skew at most 6.5 ps | 118.5 to 134.6 ps, skew at most 8.1 ps | same |
+| Clock-pin slew | sign-off limit (60 ps at TT) | met, worst 34.2 ps | met, worst 59.7 ps | whole sign-off (clocks) |
+| Gray pointer buses, SS and FF | 600 ps, 200 ps spread | at most 236.9 ps and 92.7 ps at SS, 109.0 ps and 37.6 ps at FF (runs/gray_SS.rpt, runs/gray_FF.rpt) | 207.3 and 68.9 ps at SS, 99.2 and 27.1 ps at FF | make check-gray |
 | No path from an input port to an output port | none in func or shift | 0 paths in func and in shift | 0 and 0 | make check-ports |
 | Throughput | 2 symbols per cycle | 2.0 | 2.0 | testbench workload run |
 | LMS loop latency D | 16 cycles or less | 15 in both error modes | 15 in both | make check-latency |
 | Elastic buffers, worst start, 5 words of wander, 8 words of skew | never empty or full | 1 to 11 words in all three, no event (runs/occupancy.rpt) | 1 to 11 words, no event | make check-occupancy |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (survivors in the verification plan, section 4.2) | 27 of 30, 19 of 20 | signoff mutants |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (survivors in the verification plan, section 4.2) | 28 of 30, 19 of 20 | signoff mutants |
 | Coverage | 90% lines and branches | 99.3% and 99.3% | 99.3% and 99.3% | signoff coverage |
-| SLVT share | 32% or less | 13.8% | 13.8% | make check-area on the final database |
-| Outline | 4:1, 52% at start, die at most 35,518 um2 | 376.92 x 94.23 um (35,517 um2), 51.4% at start | the same outline, 51.6% at start | floorplan |
+| SLVT share | 32% or less | 11.9% | 13.8% | make check-area on the final database |
+| Outline | 4:1, 52% at start, die at most 35,518 um2 | 376.92 x 94.23 um (35,517 um2), 51.4% at start | the same | floorplan |
 | Static IR drop | 3% per rail, fed at the M9 crossings | VDD 1.35% (8.5 mV), VSS 1.31% (8.2 mV) | VDD 1.35% (8.5 mV), VSS 1.31% (8.2 mV) | whole sign-off (ir) |
-| Power | at most 91.8 mW (goal of release 1.1) | 91.38 mW | 91.33 mW | whole sign-off (power, goals) |
+| Power | at most 91.8 mW (goal of release 1.1) | 90.86 mW | 91.38 mW | whole sign-off (power, goals) |
 | Four-state simulation of the gate netlist | no unknown control output | pass | pass | make check-fourstate on the final netlist |
 | Scan shift through all eight chains | pass | pass, 8 chains of 1,731 and 1,732 flops | pass, 8 chains of 1,731 and 1,732 flops | make check-scan on the final netlist |
-| Models against flat timing | 5.5 ps | 40 of 40 rows within, largest -4.7 ps (cfg_ready at FF) | 40 of 40, largest -1.3 ps | make view-compare (integration notes, section 5.4) |
+| Models against flat timing | 5.5 ps | 40 of 40 rows within, largest -1.3 ps (cfg_ready at SS) | 40 of 40, largest -4.7 ps (cfg_ready at FF) | make view-compare (integration notes, section 5.4) |
 | Noise-free symbol errors | none (model) | Y none; X floor 1.3e-2 in the model at 24 taps | the same | datapath specification, section 4.2 |
 | Rotation tracking | fast rotation | 112 krad/s in the model | the same | LMS loop specification |
 | Signal routing | M1 to M7 | M2 to M7 routed, M1 for pins | the same | sign-off (routing) |
@@ -64,35 +63,38 @@ off**; release 1.2 is the current one, and the README's other sections describe 
 
 ## Status
 
-Release 1.2 (commit 795389b) is signed off; see the list above for how run 26 made it. Its
-stages took 11,156 s (3 hours 6 minutes) on this machine from synthesis to the GDS, route_slew's
-second attempt (2,134 s) included and its first (3,215 s) not, `make views` 545 s, and the release
-sign-off about 39 minutes. signoff/pending
-is empty.
+Release 1.3 (commit 474ec69) is signed off; see the list above for how run 27 made it. Its stages
+took 9,832 s (2 hours 44 minutes) on this machine from synthesis to the GDS, the stopped first
+version of the ECO stage and the detailed route that followed it not counted, `make views` about
+10 minutes, the recording sign-off 46 minutes and the release sign-off 45 minutes.
+signoff/pending is empty.
 
-Closed with release 1.2:
+Closed with release 1.3:
 
-- a set rolled back or loaded with ADAPT 0 and adapted after a later write of ADAPT, which could lock
-  with Y carrying no data or miss lock until ACQUIRE_TIMEOUT (the design review's case T2); the
-  outage run's later-ADAPT cases fail on the RTL before the repair (verification plan, section 4.1)
-- a net left over its slew limit by the routed ECO, which the route_slew stage rewires at twice the
-  width on M2 and M3 (flow document, section 8). Its first version widened M2 to M7 and failed the
-  deck's width and bend rules on M4 to M6 (runs/21-run-26.rst)
+- a Y field far stronger than the carrier, which passed the ratio test of the carrier condition
+  because 4 (V0 - M) wrapped at 18 bits, so that CARRIER_OK read 1 and a seed was loaded; the PDL
+  run's strong Y case and the stokes unit bench's sixth estimate fail on the RTL before the repair
+  (verification plan, section 4.1, and datapath specification, section 5.2)
+- the threshold recovery of the routed ECO, which undid both of its rounds in runs 25 and 26, kept
+  both in run 27 (5,420 cells to a slower flavour)
+- runs/signoff.csv, which mixed release 1.1's figures with four of run 26's, now holds run 27's
+  alone
 
 Not done or not judged: the routed ECO inserts no cells (threshold swaps only), because its
 incremental detailed route after new buffers did not complete (runs/11-closure-run-13.rst and the
-flow document, section 8); its threshold recovery undid both rounds in runs 25 and 26 (worst setup
-12.6 to 12.3 ps in run 26, below its floor of 15 ps), so release 1.2 recovers no threshold, and the
-endpoint was not traced; the views were not timed at a chip top; the six memory macros have no layout
-in the kit and are empty cells in the GDS; the excepted endpoints grew from 6,778 (release 1.0) to
-6,800 (release 1.1) and 6,802 (release 1.2), not traced. The noise-free X symbol error floor of the
-reconstruction at 2 samples per symbol and the supported rotation rate of 112 krad/s are properties
-of the design, stated in the datapath and LMS loop specifications and in the design review. No
-script or patch of an ECO or metal change was left that the new layout no longer needs.
+flow document, section 8); the views were not timed at a chip top; the six memory macros have no
+layout in the kit and are empty cells in the GDS; the excepted endpoints grew from 6,778 (release
+1.0) to 6,800 (release 1.1) and 6,802 (releases 1.2 and 1.3), not traced; built with HILBERT_TAPS 12,
+the PDL run's short outages miss their relock on the RTL before and after the ratio-test repair, not
+traced, since the testbench and the sign-off run at 24 taps (verification plan, section 4.1). The
+noise-free X symbol error floor of the reconstruction at 2 samples per symbol and the supported rotation rate of 112 krad/s are properties
+of the design, stated in the datapath and LMS loop specifications and in the design review. The
+route_slew stage stays in the flow, and in run 27 it found no net to rewire. No script or patch of
+an ECO or metal change was left that the new layout no longer needs.
 
 Earlier attempts at release 1.1 (runs 17 and 19 to 24) are recorded in runs/ and listed in
-runs/runs.rst. Release 1.1 (3777874) and release 1.0 (112500e) stay buildable with `git checkout`
-and `make signoff` from an empty build folder; their RTL lacks the later repairs.
+runs/runs.rst. Releases 1.2 (795389b), 1.1 (3777874) and 1.0 (112500e) stay buildable with
+`git checkout` and `make signoff` from an empty build folder; their RTL lacks the later repairs.
 
 ## RTL freeze
 
@@ -107,7 +109,9 @@ power). Commits a272f25 and 6756f46 changed the RTL after release 1.0 for three 
 function, each with a testbench case, 92e151b made their two identical counters one module, and
 13061b4 shortened the soft stage of u_mimo and the running mean of u_lms without a change of
 behaviour, for setup at SS. Commit 75c2993 makes a later write of ADAPT start the trial of a loaded
-set, with the outage run's later-ADAPT cases failing before it.
+set, with the outage run's later-ADAPT cases failing before it. Commit 657b9a9 takes the ratio test
+of the carrier condition at 20 bits, so that a Y field far stronger than the carrier fails it, with
+the PDL run's strong Y case failing before it.
 The specification (section 6) lists every change with its reason.
 
 ## Tools
