@@ -274,7 +274,13 @@ run.
                            lane N and watermarks around the fill on the others, sym_valid
                            falls, the receiver relocks with correct symbols, RESTART bit
                            N is set alone with no EMPTY or FULL, EVENTS bits clear one at
-                           a time by writing 1, and the registers are unchanged
+                           a time by writing 1, and the registers are unchanged. Then
+                           lane 0 reset in LOCK, lane 1 reset 7,000 cycles into the
+                           ESTIMATE that follows (block 2) and lane 2 5,250 cycles into
+                           the next (between the blocks), each showing ALIGN. The last
+                           estimate takes 9,302 cycles and up to 32 more, ACQUIRE follows
+                           with CARRIER_OK, the receiver locks with correct symbols, and
+                           RESTART is set for all three lanes with no EMPTY or FULL
    test=lanepair           lanes 0 and 1 on one clock 8 words behind lane 2, no lane       R4, S6
                            wandering, the edges of lanes 0 and 1 30 ps after a core edge
                            and those of lane 2 30 ps before it. DESKEW exactly 0, 0 and 9
@@ -674,23 +680,28 @@ the short outages of the same run miss their relock on both revisions, with one 
 11,384 to 11,896 cycles after the loss. The cause is not traced, because the testbench is run at the
 design's 24 taps.
 
+The table below gives the twelve runs with the testbench as it stands on the RTL of commit 657b9a9, the
+RTL of release 1.3, built with Verilator 5.046 and run one after another. The lanereset run includes
+the lane resets in ESTIMATE, and its last estimate took 9,317 to 9,331 cycles. The other eleven runs
+end in the same cycle and with the same symbol count as with the testbench of commit 82f03a6.
+
 .. table:: Runs on the RTL of commit 657b9a9
 
    ==============  ======  =======  ========  ========  =======
    Run             Result  Cycles   Symbols   X rate    CPU (s)
    ==============  ======  =======  ========  ========  =======
-   test=workload   pass     15,848    12,208  1.0e-2    0.30
-   test=occupancy  pass     57,392    10,922  1.0e-2    0.66
-   test=corereset  pass     23,033     5,882  0.9e-2    0.32
-   test=lanereset  pass     45,646    12,946  1.4e-2    0.42
-   test=lanepair   pass     23,441     5,316  1.0e-2    0.20
-   test=testmode   pass     29,824    20,630  1.3e-2    0.17
-   test=config     pass     11,423     3,360  0.7e-2    0.13
-   test=capture    pass     54,642    21,412  1.3e-2    0.50
-   test=pdl        pass    148,427    38,198  1.3e-2    1.46
-   test=yturn      pass     59,741     7,826  1.1e-2    0.58
-   test=outage     pass    147,388    86,310  0.9e-2    1.37
-   test=rollback   pass     26,687    17,530  1.4e-2    0.26
+   test=workload   pass     15,848    12,208  1.0e-2    0.65
+   test=occupancy  pass     57,392    10,922  1.0e-2    1.78
+   test=corereset  pass     23,033     5,882  0.9e-2    0.89
+   test=lanereset  pass     70,080    17,090  1.4e-2    2.16
+   test=lanepair   pass     23,441     5,316  1.0e-2    0.75
+   test=testmode   pass     29,824    20,630  1.3e-2    0.62
+   test=config     pass     11,423     3,360  0.7e-2    0.45
+   test=capture    pass     54,642    21,412  1.3e-2    1.43
+   test=pdl        pass    148,427    38,198  1.3e-2    4.93
+   test=yturn      pass     59,741     7,826  1.1e-2    3.03
+   test=outage     pass    147,388    86,310  0.9e-2    4.18
+   test=rollback   pass     26,687    17,530  1.4e-2    1.13
    ==============  ======  =======  ========  ========  =======
 
 The appended cases are listed below. Each starts from a reset of every domain at vector word 768 and
@@ -775,6 +786,22 @@ now caught by the outage run, and the second also by the PDL run, with the lines
    ERROR  cycle 81864  channel step: LOCK 26214 cycles after the loss, expected within 13857
    ERROR  cycle 55838  channel step: TAP0 moved from 279a to 27a4 while the rolled-back set was tried
    ERROR  cycle 102269  outage of 90 words at 64: TAP0 moved from 2782 to 2783 while the rolled-back set was tried
+
+The lane resets in ESTIMATE of the lanereset run catch a one-line fault of u_stokes that the command
+has not drawn, in which a start leaves the normalizer's sequencer in its state (its return to IDLE on
+abort removed). The clock gate stops the sequencer when the receiver leaves ESTIMATE. Stopped while it
+waits for block 2, it resumes that wait after the next start, so block 2 is never started and ESTIMATE
+never ends. Stopped between the blocks, it starts block 2 at once and gives a seed about 4,040 cycles
+into the new estimate. On that RTL the lanereset run fails with the lines below, and the other eleven
+runs pass. Built with the lane 1 reset alone (7,000 cycles into ESTIMATE) or the lane 2 reset alone
+(5,250 cycles), the run also fails, with the last estimate taking 18,599 to 18,613 cycles or 4,032 to
+4,046 cycles.
+
+::
+
+   ERROR  cycle 77074  after the lane resets in ESTIMATE: STATUS 000007f9 after the estimate, expected ACQUIRE with CARRIER_OK
+   ERROR  cycle 77074  after the lane resets in ESTIMATE: estimate took 18599 to 18613 cycles, expected 9302 and up to 32 more
+   ERROR  cycle 117074  after the lane resets in ESTIMATE: no lock with correct symbols within 40000 cycles
 
 The four survivors are listed below. Three of them are the places that survived the previous
 revisions. The mutant of the quotient in u_stokes was first drawn when the same check ran on the RTL

@@ -1222,30 +1222,40 @@ module kkrx_slice_tb;
         core_release_cycle = cycle;
     endtask
 
-    // The resets fall before the first clock edge, so that they act from a random start as well.
-    // The first estimate after core reset is timed by polling STATUS. CARRIER_OK holds the
-    // outcome of the last estimate, so it is 0 until the first one ends.
-    task automatic time_estimate(input string what, input int expected = ESTIMATE_CYCLES);
-        logic [31:0] status;
-        longint      previous;
-        longint      entry;
-        longint      last_seen;
-        longint      leave;
-        longint      start;
-        start = cycle;
+    // STATUS is polled through ALIGN up to the entry to ESTIMATE. previous is the last poll that
+    // showed ALIGN and entry the first that did not.
+    task automatic enter_estimate(input string what, output longint previous, output longint entry,
+                                  output logic [31:0] status);
+        longint start;
+        start    = cycle;
         previous = cycle;
         read_status(status);
         while (status[2:0] == STATE_ALIGN && cycle - start < longint'(ALIGN_LIMIT)) begin
             previous = cycle;
             read_status(status);
         end
-        entry     = cycle;
-        last_seen = cycle;
-        if (status[2:0] != STATE_ESTIMATE) begin
+        entry = cycle;
+        if (status[2:0] != STATE_ESTIMATE)
             fail($sformatf("%s: STATUS %h, expected ESTIMATE after ALIGN", what, status));
+    endtask
+
+    // The resets fall before the first clock edge, so that they act from a random start as well.
+    // An estimate that follows ALIGN is timed by polling STATUS. CARRIER_OK holds the outcome of
+    // the last estimate, so after core reset it is 0 until the first estimate ends. Once it is 1,
+    // the estimate ends when ESTIMATE is left.
+    task automatic time_estimate(input string what, input int expected = ESTIMATE_CYCLES);
+        logic [31:0] status;
+        longint      previous;
+        longint      entry;
+        longint      last_seen;
+        longint      leave;
+        logic        carrier_before;
+        enter_estimate(what, previous, entry, status);
+        if (status[2:0] != STATE_ESTIMATE)
             return;
-        end
-        while (status[2:0] == STATE_ESTIMATE && !status[STATUS_CARRIER_OK]
+        carrier_before = status[STATUS_CARRIER_OK];
+        last_seen      = cycle;
+        while (status[2:0] == STATE_ESTIMATE && (carrier_before || !status[STATUS_CARRIER_OK])
                && cycle - entry < longint'(2 * expected)) begin
             last_seen = cycle;
             read_status(status);
@@ -1258,11 +1268,11 @@ module kkrx_slice_tb;
         if ((status[2:0] == STATE_ESTIMATE || status[2:0] == STATE_SEED) && status[STATUS_CARRIER_OK])
             read_status(status);
         if (status[2:0] != STATE_ACQUIRE || !status[STATUS_CARRIER_OK])
-            fail($sformatf("%s: STATUS %h after the first estimate, expected ACQUIRE with CARRIER_OK", what, status));
+            fail($sformatf("%s: STATUS %h after the estimate, expected ACQUIRE with CARRIER_OK", what, status));
         if (leave - previous < longint'(expected) || last_seen - entry > longint'(expected + ESTIMATE_OVERHEAD))
-            fail($sformatf("%s: first estimate took %0d to %0d cycles, expected %0d and up to %0d more", what,
+            fail($sformatf("%s: estimate took %0d to %0d cycles, expected %0d and up to %0d more", what,
                            last_seen - entry, leave - previous, expected, ESTIMATE_OVERHEAD));
-        note($sformatf("%s: first estimate took %0d to %0d cycles", what, last_seen - entry, leave - previous));
+        note($sformatf("%s: estimate took %0d to %0d cycles", what, last_seen - entry, leave - previous));
     endtask
 
     // With the taps frozen from reset on, ACQUIRE shows the seed itself. Its rows are of the
@@ -1697,6 +1707,60 @@ module kkrx_slice_tb;
         write_register(REG_SAVE_INTERVAL, 32'h0021);
         for (int lane = 0; lane < 3; lane++)
             reset_lane_in_lock(lane);
+        reset_lanes_in_estimate();
+    endtask
+
+    // A start clears the estimator even in mid-estimate, so a lane reset late in an estimate is
+    // followed by a whole new one. Lane 0 is reset in LOCK, lane 1 in block 2 of the estimate that
+    // follows, and lane 2 between the blocks of the next, while the carrier axis is computed
+    // (datapath specification, section 3.5). The counts run from the first poll in ESTIMATE.
+    localparam int ESTIMATE_RESETS = 2;
+    localparam int ESTIMATE_RESET_CYCLES [ESTIMATE_RESETS] = '{7000, 5250};
+
+    task automatic reset_lanes_in_estimate();
+        logic [31:0] status;
+        logic [31:0] events;
+        longint      previous;
+        longint      entry;
+        string       what;
+
+        wait_cycles(32);
+        clear_events();
+        pause_checks();
+        #(cycle_ns * 0.37);
+        set_lane_reset(0, 1'b0);
+        wait_unlocked(UNLOCK_LIMIT, "lane 0 reset before the estimates");
+        #(cycle_ns * 0.29);
+        set_lane_reset(0, 1'b1);
+
+        for (int index = 0; index < ESTIMATE_RESETS; index++) begin
+            what = $sformatf("lane %0d reset %0d cycles into ESTIMATE", index + 1, ESTIMATE_RESET_CYCLES[index]);
+            enter_estimate(what, previous, entry, status);
+            while (cycle - entry < longint'(ESTIMATE_RESET_CYCLES[index]))
+                @(posedge slice_clk);
+            read_status(status);
+            if (status[2:0] != STATE_ESTIMATE)
+                fail($sformatf("%s: STATUS %h before the reset, expected ESTIMATE", what, status));
+            #(cycle_ns * 0.37);
+            set_lane_reset(index + 1, 1'b0);
+            wait_cycles(10);
+            read_status(status);
+            if (status[2:0] != STATE_ALIGN)
+                fail($sformatf("%s: STATUS %h in the reset, expected ALIGN", what, status));
+            #(cycle_ns * 0.29);
+            set_lane_reset(index + 1, 1'b1);
+        end
+
+        time_estimate("after the lane resets in ESTIMATE");
+        resume_checks();
+        wait_sync(LOCK_LIMIT, "after the lane resets in ESTIMATE");
+        set_yturn();
+        read_register(REG_EVENTS, events);
+        if (events[EVENT_RESTART +: 3] != 3'b111 || events[EVENT_EMPTY +: 6] != 6'b0)
+            fail($sformatf("EVENTS %h after the lane resets in ESTIMATE, expected RESTART of all lanes alone",
+                           events));
+        wait_cycles(LOCKED_WINDOW);
+        check_locked_status("after the lane resets in ESTIMATE");
     endtask
 
     task automatic reset_lane_in_lock(input int lane);

@@ -67,7 +67,9 @@ Release 1.3 (commit 474ec69) is signed off; see the list above for how run 27 ma
 took 9,832 s (2 hours 44 minutes) on this machine from synthesis to the GDS, the stopped first
 version of the ECO stage and the detailed route that followed it not counted, `make views` about
 10 minutes, the recording sign-off 46 minutes and the release sign-off 45 minutes.
-signoff/pending is empty.
+signoff/pending is empty. After release 1.3 only the testbench changed: the lanereset run also resets
+lanes 1 and 2 late in an estimate and times the estimate that follows, and the RTL of the release
+passes it (verification plan, sections 3 and 4.1). The gate-level runs were not made again with it.
 
 Closed with release 1.3:
 
