@@ -761,7 +761,11 @@ changes only a RAM's idle pins, unused reads or order of words, or scan mode, an
 drawn in its place. On commit 1a3f6aa the same checks gave 27 of 30 with all four as survivors. On
 commit 205632c (the ratio test at 20 bits and the strong Y case of the PDL run) ``.ci/run`` gave
 99.3 % of lines (2,878 of 2,898) and branches (1,737 of 1,750), rtl_simulation_s 8.5 s, and the
-same mutant figures and survivors.
+same mutant figures and survivors. On commit d11ba76 (the lane resets in ESTIMATE) ``.ci/run``, with
+signoff 1.6d, gave the same coverage, rtl_simulation_s 20.8 s, and 27 of 30 mutants caught (90.0 %)
+and 19 of 20 in the control logic (95.0 %). The quotient of u_stokes (mutant 12) was drawn and not set
+aside, so all four places below survived. The same checks on commit f97819f, on the same machine and
+with the same version, gave the same figures and survivors, with rtl_simulation_s 20.9 s.
 
 The signoff command set 12 drawn mutants aside by rule, because each changes only the idle pins of a
 RAM, unused reads or order of words, or scan mode, and drew others in their place. Before the checks

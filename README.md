@@ -70,6 +70,9 @@ version of the ECO stage and the detailed route that followed it not counted, `m
 signoff/pending is empty. After release 1.3 only the testbench changed: the lanereset run also resets
 lanes 1 and 2 late in an estimate and times the estimate that follows, and the RTL of the release
 passes it (verification plan, sections 3 and 4.1). The gate-level runs were not made again with it.
+The function checks of `.ci/run` now count the quotient mutant of u_stokes as a fourth survivor
+(27 of 30 caught, bar 85%), with the testbench as it stands and on the release commit alike
+(verification plan, section 4.2).
 
 Closed with release 1.3:
 
