@@ -1699,7 +1699,7 @@ module kkrx_slice_tb;
         expect_register(REG_ACQUIRE_TIMEOUT, value);
     endtask
 
-    // Each lane reset alone during LOCK, lane 0, 1 and 2 in turn
+    // Each lane reset alone, in LOCK and late in an estimate
     task automatic run_lane_resets();
         set_skew(4, 8, 0);
         set_wander(1.0, 3000.0);
